@@ -3,6 +3,10 @@
 AGGREGATOR_BUILD   := build/aggregator
 AGGREGATOR_THREADS := 4
 
+# Synthesis runs at a fixed thread count, which its stamp records, so that a back-end run at another count
+# does not synthesize again
+AGGREGATOR_SYNTH_THREADS := 4
+
 # Partition views
 NORMALIZER_VIEWS ?= build/normalizer/views
 MERGE_VIEWS      ?= build/merge/views
@@ -13,6 +17,18 @@ MERGE_LEF         ?= $(MERGE_VIEWS)/merge.lef
 MERGE_LIB_SS      ?= $(MERGE_VIEWS)/merge_SS.lib
 MERGE_LIB_FF      ?= $(MERGE_VIEWS)/merge_FF.lib
 AGGREGATOR_VIEWS  := $(NORMALIZER_LEF) $(NORMALIZER_LIB_SS) $(NORMALIZER_LIB_FF) $(MERGE_LEF) $(MERGE_LIB_SS) $(MERGE_LIB_FF)
+
+# The top is placed against the partitions' early views, from their global routes, while they are routed in
+# detail. Its clock tree and every stage after it read the routed views.
+NORMALIZER_EARLY_VIEWS ?= build/normalizer/views_early
+MERGE_EARLY_VIEWS      ?= build/merge/views_early
+AGGREGATOR_EARLY_VIEWS := $(NORMALIZER_EARLY_VIEWS)/normalizer.lef $(NORMALIZER_EARLY_VIEWS)/normalizer_SS.lib \
+	$(NORMALIZER_EARLY_VIEWS)/normalizer_FF.lib $(MERGE_EARLY_VIEWS)/merge.lef $(MERGE_EARLY_VIEWS)/merge_SS.lib \
+	$(MERGE_EARLY_VIEWS)/merge_FF.lib
+AGGREGATOR_EARLY_ENV := NORMALIZER_LEF=$(NORMALIZER_EARLY_VIEWS)/normalizer.lef \
+	NORMALIZER_LIB_SS=$(NORMALIZER_EARLY_VIEWS)/normalizer_SS.lib NORMALIZER_LIB_FF=$(NORMALIZER_EARLY_VIEWS)/normalizer_FF.lib \
+	MERGE_LEF=$(MERGE_EARLY_VIEWS)/merge.lef MERGE_LIB_SS=$(MERGE_EARLY_VIEWS)/merge_SS.lib \
+	MERGE_LIB_FF=$(MERGE_EARLY_VIEWS)/merge_FF.lib
 
 # The whole RTL; the partitions are black boxes, but the reader still resolves their modules.
 AGGREGATOR_RTL ?= $(sort $(wildcard rtl/aggregator/*.v rtl/normalizer/*.v rtl/merge/*.v rtl/common/*.v rtl/macros/*.v))
@@ -25,12 +41,13 @@ AGGREGATOR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 AGGREGATOR_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/aggregator/config.mk WORK_HOME=$(CURDIR)/$(AGGREGATOR_BUILD)/orfs \
-	AGGREGATOR_HOME=$(CURDIR) AGGREGATOR_RTL="$(abspath $(AGGREGATOR_RTL))" NUM_CORES=$(AGGREGATOR_THREADS) \
+	AGGREGATOR_HOME=$(CURDIR) AGGREGATOR_RTL="$(abspath $(AGGREGATOR_RTL))" NUM_CORES=$(AGGREGATOR_SYNTH_THREADS) \
 	DONT_USE_CELLS="$(AGGREGATOR_DONT_USE)"
 AGGREGATOR_RESULTS := $(AGGREGATOR_BUILD)/orfs/results/asap7/aggregator/base
 
 AGGREGATOR_SDC    := sdc/aggregator_common.sdc sdc/aggregator_flow.sdc sdc/aggregator_func.sdc sdc/aggregator_shift.sdc
 AGGREGATOR_COMMON := flow/aggregator/load.tcl flow/aggregator/settings.tcl $(AGGREGATOR_SDC) $(AGGREGATOR_VIEWS)
+AGGREGATOR_PLACE_COMMON := flow/aggregator/load.tcl flow/aggregator/settings.tcl $(AGGREGATOR_SDC) $(AGGREGATOR_EARLY_VIEWS)
 
 .PHONY: synth-aggregator place-aggregator route-aggregator report-aggregator image-aggregator early-aggregator check-aggregator FORCE
 FORCE:
@@ -44,7 +61,7 @@ endef
 
 # Synthesis
 $(AGGREGATOR_BUILD)/synth.stamp: FORCE
-	$(call aggregator_stamp,$(AGGREGATOR_RTL) flow/aggregator/config.mk $(AGGREGATOR_SDC),$(AGGREGATOR_DONT_USE) $(AGGREGATOR_THREADS))
+	$(call aggregator_stamp,$(AGGREGATOR_RTL) flow/aggregator/config.mk $(AGGREGATOR_SDC),$(AGGREGATOR_DONT_USE) $(AGGREGATOR_SYNTH_THREADS))
 
 $(AGGREGATOR_BUILD)/synth.v: $(AGGREGATOR_BUILD)/synth.stamp
 	@echo "aggregator: synthesis"
@@ -56,18 +73,20 @@ $(AGGREGATOR_BUILD)/synth.v: $(AGGREGATOR_BUILD)/synth.stamp
 
 synth-aggregator: $(AGGREGATOR_BUILD)/synth.v
 
-# Placement stages, each from the database of the one before. Views that are missing come from the partitions'
-# own rules; views that exist are taken as they are, so that a top run never restarts a partition's build.
+# Placement stages, each from the database of the one before, on the early views. Views that are missing come
+# from the partitions' own rules; views that exist are taken as they are, so that a top run never restarts a
+# partition's build.
 AGGREGATOR_MISSING_VIEWS := $(filter-out $(wildcard $(AGGREGATOR_VIEWS)),$(AGGREGATOR_VIEWS))
+AGGREGATOR_MISSING_EARLY_VIEWS := $(filter-out $(wildcard $(AGGREGATOR_EARLY_VIEWS)),$(AGGREGATOR_EARLY_VIEWS))
 
 define aggregator_stage
-$(AGGREGATOR_BUILD)/$(1).stamp: $(AGGREGATOR_BUILD)/$(2).stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
-	$$(call aggregator_stamp,flow/aggregator/$(1).tcl $(AGGREGATOR_COMMON) $(AGGREGATOR_BUILD)/$(2).stamp)
+$(AGGREGATOR_BUILD)/$(1).stamp: $(AGGREGATOR_BUILD)/$(2).stamp $(AGGREGATOR_MISSING_EARLY_VIEWS) FORCE
+	$$(call aggregator_stamp,flow/aggregator/$(1).tcl $(AGGREGATOR_PLACE_COMMON) $(AGGREGATOR_BUILD)/$(2).stamp)
 
 $(AGGREGATOR_BUILD)/$(1).odb: $(AGGREGATOR_BUILD)/$(1).stamp $(AGGREGATOR_BUILD)/$(if $(filter synth,$(2)),synth.v,$(2).odb)
 	@echo "aggregator: $(1)"
 	@mkdir -p $(AGGREGATOR_BUILD)/logs $(AGGREGATOR_BUILD)/reports
-	openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) flow/aggregator/$(1).tcl \
+	$(AGGREGATOR_EARLY_ENV) openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) flow/aggregator/$(1).tcl \
 		2>&1 | tee $(AGGREGATOR_BUILD)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 $(eval $(call aggregator_stage,floorplan,synth))
@@ -87,11 +106,11 @@ route-aggregator: $(AGGREGATOR_BUILD)/global_route.odb
 
 # Timing report of the placed top
 $(AGGREGATOR_BUILD)/report.stamp: $(AGGREGATOR_BUILD)/repair.stamp FORCE
-	$(call aggregator_stamp,flow/aggregator/report.tcl $(AGGREGATOR_COMMON) $(AGGREGATOR_BUILD)/repair.stamp)
+	$(call aggregator_stamp,flow/aggregator/report.tcl $(AGGREGATOR_PLACE_COMMON) $(AGGREGATOR_BUILD)/repair.stamp)
 
 $(AGGREGATOR_BUILD)/reports/summary.txt: $(AGGREGATOR_BUILD)/report.stamp $(AGGREGATOR_BUILD)/repair.odb
 	@echo "aggregator: timing report"
-	openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) flow/aggregator/report.tcl \
+	$(AGGREGATOR_EARLY_ENV) openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) flow/aggregator/report.tcl \
 		2>&1 | tee $(AGGREGATOR_BUILD)/logs/report.log; test $${PIPESTATUS[0]} -eq 0
 
 report-aggregator: $(AGGREGATOR_BUILD)/reports/summary.txt
@@ -102,7 +121,8 @@ $(AGGREGATOR_BUILD)/image.stamp: $(AGGREGATOR_BUILD)/repair.stamp FORCE
 
 runs/aggregator_placed.png: $(AGGREGATOR_BUILD)/image.stamp $(AGGREGATOR_BUILD)/repair.odb
 	@echo "aggregator: picture"
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) flow/aggregator/image.tcl \
+	QT_QPA_PLATFORM=offscreen $(AGGREGATOR_EARLY_ENV) openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) \
+		flow/aggregator/image.tcl \
 		2>&1 | tee $(AGGREGATOR_BUILD)/logs/image.log; test $${PIPESTATUS[0]} -eq 0
 
 image-aggregator: runs/aggregator_placed.png
@@ -113,20 +133,21 @@ early-aggregator: $(AGGREGATOR_BUILD)/repair.odb
 
 # Floorplan and scan targets of the placed top
 check-aggregator: $(AGGREGATOR_BUILD)/repair.odb
-	CHECK_LEVEL=aggregator CHECK_DB=$(AGGREGATOR_BUILD)/repair.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_LEVEL=aggregator CHECK_DB=$(AGGREGATOR_BUILD)/repair.odb $(AGGREGATOR_EARLY_ENV) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Back-end stages. The clock tree, its repair and the global route are the top's own scripts, since they read
 # the partitions' views; detailed route, fill and the final database come from the shared scripts, which take
 # the database names 5_1_grt.odb onwards. The partitions' measured clock latencies set the balance of the tree
 # (NORMALIZER_LATENCY and MERGE_LATENCY in ps, defaults in flow/aggregator/backend.tcl).
-AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/common/corners.tcl $(AGGREGATOR_COMMON)
+AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/common/corners.tcl flow/common/clock_balance.tcl $(AGGREGATOR_COMMON) \
+	$(wildcard $(NORMALIZER_VIEWS)/normalizer_latency.txt $(MERGE_VIEWS)/merge_latency.txt)
 AGGREGATOR_LATENCY_ENV := $(if $(NORMALIZER_LATENCY),NORMALIZER_LATENCY=$(NORMALIZER_LATENCY)) \
 	$(if $(MERGE_LATENCY),MERGE_LATENCY=$(MERGE_LATENCY))
 AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS)
 
 # One back-end stage: name, script, stamp of the stage before, database it reads, database it writes
 define aggregator_backend_stage
-$(AGGREGATOR_BUILD)/$(1).stamp: $(AGGREGATOR_BUILD)/$(3).stamp FORCE
+$(AGGREGATOR_BUILD)/$(1).stamp: $(AGGREGATOR_BUILD)/$(3).stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
 	$$(call aggregator_stamp,$(2) $(AGGREGATOR_BACKEND) $(AGGREGATOR_BUILD)/$(3).stamp,$(AGGREGATOR_LATENCY_ENV))
 
 $(AGGREGATOR_BUILD)/$(5): $(AGGREGATOR_BUILD)/$(1).stamp $(AGGREGATOR_BUILD)/$(4)
@@ -157,7 +178,7 @@ $(AGGREGATOR_BUILD)/reports/final_%.txt: $(AGGREGATOR_BUILD)/final_timing.stamp 
 # the register files, which have no layout, the cells stay empty.
 AGGREGATOR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 AGGREGATOR_STREAM_LEFS := $(AGGREGATOR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(foreach vt,R L,$(AGGREGATOR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach vt,R L SL,$(AGGREGATOR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(AGGREGATOR_PLATFORM)/lef/fakeregfile_128x64.lef $(NORMALIZER_LEF) $(MERGE_LEF)
 AGGREGATOR_PARTITION_GDS := $(wildcard build/normalizer/6_final.gds build/merge/6_final.gds)
 AGGREGATOR_STREAM_GDS := $(foreach vt,R L SL,$(AGGREGATOR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \

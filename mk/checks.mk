@@ -7,12 +7,12 @@ OWN_STA := sta -no_init -no_splash -exit
 # Latest database of each level, routed where it exists
 OWN_DB_normalizer ?= $(firstword $(wildcard $(foreach stage,6_final 5_3_fill 5_2_route 5_1_grt 4_2_cts_repair 4_1_cts 3_2_repair,build/normalizer/$(stage).odb)))
 OWN_DB_merge ?= $(firstword $(wildcard $(foreach stage,6_final 5_3_fill 5_2_route 5_1_grt 4_2_cts_repair 4_1_cts 3_2_repair,build/merge/$(stage).odb)))
-OWN_DB_aggregator ?= $(firstword $(wildcard $(foreach stage,final route global_route repair,build/aggregator/$(stage).odb)))
+OWN_DB_aggregator ?= $(firstword $(wildcard $(foreach stage,6_final 5_3_fill 5_2_route 5_1_grt cts_repair cts repair,build/aggregator/$(stage).odb)))
 
 # Routed databases before fill, where utilization is read
 OWN_ROUTED_normalizer ?= build/normalizer/5_2_route.odb
 OWN_ROUTED_merge ?= build/merge/5_2_route.odb
-OWN_ROUTED_aggregator ?= build/aggregator/route.odb
+OWN_ROUTED_aggregator ?= build/aggregator/5_2_route.odb
 
 .PHONY: scan-flush slvt-share flat-timing clock-skew floorplan-routed own-cases own-checks
 

@@ -1,6 +1,10 @@
 # Partition flows: normalizer and merge
 
-PARTITION_THREADS := 4
+PARTITION_THREADS := 8
+
+# Synthesis runs at a fixed thread count, which its stamp records, so that a back-end run at another count
+# does not synthesize again
+PARTITION_SYNTH_THREADS := 4
 PARTITION_CORNERS := SS TT FF
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
@@ -43,11 +47,11 @@ define partition_rules
 $(1)_BUILD := build/$(1)
 $(1)_ORFS_RESULTS := build/$(1)/orfs/results/asap7/$(1)/base
 $(1)_SDC := sdc/$(1)_func.sdc sdc/$(1)_shift.sdc sdc/$(1)_ports.sdc
-$(1)_BACKEND := flow/common/corners.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl sdc/$(1)_flow.sdc $$($(1)_SDC) $(PARTITION_COMMON)
-$(1)_SYNTH_VARS := NUM_CORES=$(PARTITION_THREADS) DONT_USE_CELLS="$(PARTITION_DONT_USE)"
+$(1)_BACKEND := flow/common/corners.tcl flow/common/clock_balance.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl sdc/$(1)_flow.sdc $$($(1)_SDC) $(PARTITION_COMMON)
+$(1)_SYNTH_VARS := NUM_CORES=$(PARTITION_SYNTH_THREADS) DONT_USE_CELLS="$(PARTITION_DONT_USE)"
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) timing-$(1) views-$(1) image-$(1) early-$(1) \
-	cts-$(1) route-$(1) final-$(1) gds-$(1) image-routed-$(1) signoff-$(1)
+	cts-$(1) route-$(1) final-$(1) gds-$(1) image-routed-$(1) signoff-$(1) early-views-$(1)
 
 # Synthesis through ORFS
 build/$(1)/stamps/synth.sha: FORCE
@@ -189,6 +193,14 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/6_final.odb build/$(1)/stamps/views.sha
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_SS.lib
 
 views-$(1): $(foreach corner,$(PARTITION_CORNERS),build/$(1)/views/$(1)_$(corner).lib) build/$(1)/views/$(1).lef
+
+# Early abstracts from the global routes, with parasitics estimated from them, so that the top can be
+# placed while the partition is routed in detail. Their layout abstract blocks what the routed one does.
+build/$(1)/views_early/$(1)_%.lib: build/$(1)/5_1_grt.odb build/$(1)/stamps/views.sha
+	$$(call partition_stage,$(1),flow/common/views.tcl,CORNER=$$* VIEWS_FROM=5_1_grt VIEWS_DIR=build/$(1)/views_early)
+build/$(1)/views_early/$(1).lef: build/$(1)/views_early/$(1)_SS.lib
+
+early-views-$(1): $(foreach corner,$(PARTITION_CORNERS),build/$(1)/views_early/$(1)_$(corner).lib) build/$(1)/views_early/$(1).lef
 
 # Picture of the routed partition
 build/$(1)/stamps/image_routed.sha: FORCE

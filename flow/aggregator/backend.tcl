@@ -33,18 +33,38 @@ proc use_view_copies {} {
 # Clock tree
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set tap_buffer BUFx4_ASAP7_75t_L
+set trunk_inverter INVx11_ASAP7_75t_SL
+set trunk_pitch 90.0
+set tap_buffer BUFx4_ASAP7_75t_SL
+set tap_inverter INVx4_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
 set delay_step 18.0
 set output_leaf_buffer BUFx16f_ASAP7_75t_L
 
-# Clock latency inside each partition as its view times it, from its clock pin to its registers, in ps. A view
-# written from a routed partition counts its tree into every arc, and its measured mean goes here (300.5 ps
-# for the normalizer and 327.3 ps for the merge after their own tree repair, at SS). A placed abstract counts
-# every arc from the pin, so its latency is 0.
-set normalizer_latency [expr {[info exists ::env(NORMALIZER_LATENCY)] ? $::env(NORMALIZER_LATENCY) : 0.0}]
-set merge_latency [expr {[info exists ::env(MERGE_LATENCY)] ? $::env(MERGE_LATENCY) : 0.0}]
+# Leaf balance: delay buffers of about this many ps at SS, up to the arrival of this share of registers
+set cts_balance_buffer BUFx4_ASAP7_75t_L
+set cts_balance_step 16
+set cts_balance_share 0.9
+
+# Clock latency inside each partition as its view times it, from its clock pin to its registers, in ps: the
+# mean register arrival at SS that the views stage of a routed partition writes beside its views. A placed
+# abstract counts every arc from the pin, so its latency is 0. NORMALIZER_LATENCY and MERGE_LATENCY override.
+proc partition_latency {name} {
+    set variable [string toupper $name]_LATENCY
+    if {[info exists ::env($variable)]} { return $::env($variable) }
+    set file [file dirname $::env([string toupper $name]_LEF)]/${name}_latency.txt
+    if {![file exists $file]} {
+        puts "aggregator: no $file, $name latency taken as 0 ps"
+        return 0.0
+    }
+    set channel [open $file]
+    set value [string trim [read $channel]]
+    close $channel
+    puts "aggregator: $name latency $value ps from $file"
+    return $value
+}
+set normalizer_latency [partition_latency normalizer]
+set merge_latency [partition_latency merge]
 
 # The merge's registers run this much ahead of the normalizers', inside the 0 to 30 ps window, and every
 # balanced arrival lands within the tolerance below its target.

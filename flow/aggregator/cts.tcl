@@ -3,6 +3,7 @@
 source flow/aggregator/load.tcl
 source flow/aggregator/backend.tcl
 source flow/common/corners.tcl
+source flow/common/clock_balance.tcl
 use_view_copies
 open_stage repair
 
@@ -31,6 +32,16 @@ if {[llength $root_iterms] != 1} {
 }
 set root_buffer [[lindex $root_iterms 0] getInst]
 puts "aggregator: register trees built, clk_core root [$root_buffer getName]"
+
+# Balance the leaves of both register trees at SS before the trunk joins the partitions
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc sdc/aggregator_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach clock {clk_core hclk} {
+    balance_leaves $clock $cts_balance_buffer $cts_balance_step $cts_balance_share
+}
 
 # Add a buffer driving a new net from a net, at a location in um
 proc add_buffer {master name input_net x y} {
@@ -79,32 +90,45 @@ foreach inst $partitions {
 }
 set pins [lsort -real -index 0 $pins]
 
-# Run the trunk north from the clock pin to the middle channel and east along it, with one buffer below each
-# normalizer clock pin. Each partition pin has a tap of its own from the nearest trunk buffer. The placed
-# abstracts present their whole unbuffered clock net at the pin (about 2.3 pF on a normalizer), so the taps
-# are the strongest buffer.
+# Run the trunk north from the clock pin to the middle channel and east along it, as a chain of inverters
+# trunk_pitch um apart. An inverter is about half a buffer's delay at SS, and the trunk sets how early the
+# northeast normalizer can be clocked. Each partition pin has a tap of its own from the nearest trunk
+# node: a buffer where the node is in phase with the clock pin, an inverter where it is not.
 set merge_box [[instances_of merge] getBBox]
 set channel_y [expr {[microns [$merge_box yMax]] + $macro_halo + 1.0}]
 set port_x [microns [[[lindex [$clock_port getBPins] 0] getBBox] xMin]]
-set trunk [add_buffer $trunk_buffer clock_trunk_0 $port_net [expr {$port_x + 2.0}] $channel_y]
-set nodes {}
+set trunk_x [expr {$port_x + 2.0}]
+set trunk [add_buffer $trunk_inverter clock_trunk_0 $port_net $trunk_x 1.0]
+set inverted 1
 set index 1
-foreach entry $pins {
-    lassign $entry x y inst
-    if {[string match *merge* [$inst getName]]} continue
-    set trunk [add_buffer $trunk_buffer clock_trunk_$index [output_net $trunk] $x $channel_y]
-    lappend nodes [list $x $trunk]
+set north_steps [expr {int(ceil(($channel_y - 1.0) / $trunk_pitch))}]
+for {set step 1} {$step <= $north_steps} {incr step} {
+    set y [expr {min($channel_y, 1.0 + $step * $trunk_pitch)}]
+    set trunk [add_buffer $trunk_inverter clock_trunk_$index [output_net $trunk] $trunk_x $y]
+    set inverted [expr {!$inverted}]
+    incr index
+}
+set nodes [list [list $trunk_x $trunk $inverted]]
+set east_end [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 0}]]
+set x $trunk_x
+while {$x < $east_end - $trunk_pitch / 2.0} {
+    set x [expr {min($east_end, $x + $trunk_pitch)}]
+    set trunk [add_buffer $trunk_inverter clock_trunk_$index [output_net $trunk] $x $channel_y]
+    set inverted [expr {!$inverted}]
+    lappend nodes [list $x $trunk $inverted]
     incr index
 }
 set taps {}
 foreach entry $pins {
     lassign $entry x y inst
-    set nearest [lindex [lsort -real -index 0 [lmap node $nodes {list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1]}]] 0 1]
-    set tap [add_buffer $tap_buffer clock_tap_[$inst getName] [output_net $nearest] $x [expr {$channel_y + 3.0}]]
+    lassign [lindex [lsort -real -index 0 [lmap node $nodes {list [expr {abs([lindex $node 0] - $x)} ] {*}[lrange $node 1 2]}]] 0] \
+        distance node node_inverted
+    set master [expr {$node_inverted ? $tap_inverter : $tap_buffer}]
+    set tap [add_buffer $master clock_tap_[$inst getName] [output_net $node] $x [expr {$channel_y + 3.0}]]
     [$inst findITerm clk_core] connect [output_net $tap]
     dict set taps [$inst getName] [list $tap $x [expr {$channel_y + 3.0}]]
 }
-puts "aggregator: trunk of $index buffers along the middle channel at y $channel_y um"
+puts "aggregator: trunk of $index inverters, north to the middle channel at y $channel_y um and east along it"
 
 # Legalize the trunk before it is measured
 detailed_placement

@@ -6,7 +6,7 @@ set build $::env(AGGREGATOR_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(AGGREGATOR_THREADS)
 
-# Read the slow and fast corners, LVT and RVT, with the partitions' views
+# Read the slow and fast corners, LVT and RVT, with SLVT for the clock trunk alone, and the partitions' views
 proc read_libraries {} {
     global platform
     source $platform/liberty_suppressions.tcl
@@ -14,7 +14,7 @@ proc read_libraries {} {
     suppress_message STA 1111
     define_corners SS FF
     foreach corner {SS FF} {
-        foreach vt {L R} {
+        foreach vt {L R SL} {
             foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                           SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
                 read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $name ${vt}VT $corner]
@@ -36,7 +36,7 @@ proc set_flow_settings {} {
     set_wire_rc -clock -layer M5
     global signal_layers clock_layers
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+    set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}]
 }
 
 proc open_stage {previous} {

@@ -9,14 +9,18 @@ read_libraries
 set_flow_settings
 set block [ord::get_db_block]
 
+# Read the constraints first, so that the router knows the clock nets and routes them ahead of the rest
+set ::clock_tree_built 1
+read_sdc sdc/aggregator_flow.sdc
+set_propagated_clock [all_clocks]
+
 # Keep a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 pin_access
 global_route -congestion_report_file $build/reports/congestion_cts.rpt -verbose
 puts "aggregator: global route done"
 
-# Time on the global routes
-set ::clock_tree_built 1
+# Time on the global routes, with the budgets read again from the routed tree
 estimate_parasitics -global_routing
 read_sdc sdc/aggregator_flow.sdc
 set_propagated_clock [all_clocks]

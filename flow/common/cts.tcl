@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/common/corners.tcl
+source flow/common/clock_balance.tcl
 source flow/$level/settings.tcl
 source flow/$level/backend.tcl
 read_db $build/3_2_repair.odb
@@ -42,15 +43,23 @@ clock_tree_synthesis {*}$options
 set_propagated_clock [all_clocks]
 puts "cts: tree built"
 
-# Join each register file clock pin to the leaf net of the nearest register on the same clock net
+# Drive each register file's clock pins from a buffer of their own, fed from the parent of the
+# nearest register's leaf. The two pins load 50 fF, which on a register leaf raised its slew to
+# 78 ps and clocked its registers 40 ps late.
 set sinks {}
 foreach inst [$block getInsts] {
     if {![dict exists $register_roots [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     lappend sinks [list [dict get $register_roots [$inst getName]] {*}[lrange [$clock_pin getAvgXY] 1 2] [$clock_pin getNet]]
 }
+set macro_pins {}
 foreach {iterm root} $detached {
-    lassign [$iterm getAvgXY] found x y
+    dict lappend macro_pins [$iterm getInst] $iterm $root
+}
+set count 0
+dict for {macro pins} $macro_pins {
+    lassign $pins first root
+    lassign [$first getAvgXY] found x y
     set best ""
     set distance 1e12
     foreach sink $sinks {
@@ -62,11 +71,47 @@ foreach {iterm root} $detached {
             set best $net
         }
     }
-    if {$best eq ""} { error "no register shares [$root getName] with [[$iterm getInst] getName]" }
-    $iterm connect $best
-    puts [format "cts: %s/%s joined to %s from %s, %.1f um from its register" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [$root getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    if {$best eq ""} { error "no register shares [$root getName] with [$macro getName]" }
+    set parent [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    set buffer [add_clock_buffer $cts_macro_buffer clock_macro_$count $parent \
+        [expr {[ord::dbu_to_microns $x] - 2.0}] [ord::dbu_to_microns $y]]
+    foreach {iterm root} $pins {
+        $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    puts [format "cts: %s clock pins on %s, fed from %s" [$macro getName] [$buffer getName] [$parent getName]]
+    incr count
 }
+
+# Buffer the clock port at its pin, so that the partition's clock pin loads one buffer and not the root wire
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set input_buffer [add_clock_buffer $cts_root_buffer clock_input $port_net \
+    [ord::dbu_to_microns [$port_box xCenter]] [ord::dbu_to_microns [$port_box yCenter]]]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] eq $input_buffer} continue
+    $iterm disconnect
+    $iterm connect [[$input_buffer findITerm Y] getNet]
+}
+puts "cts: clk_core buffered at its pin by [$input_buffer getName]"
+detailed_placement
+
+# Buffer long clock wires, where the builder left leaves with slew over the limit
+if {$cts_max_wire_length} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length $cts_max_wire_length
+    puts "cts: clock wires over $cts_max_wire_length um buffered"
+    detailed_placement
+}
+
+# Split the leaves whose far sinks see too slow an edge, then balance the leaves at SS
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints sdc/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+split_slow_clock_nets $cts_split_slew
+estimate_parasitics -placement
+report_clock_arrivals cts clk_core
+balance_leaves clk_core $cts_balance_buffer $cts_balance_step $cts_balance_share
 
 # Legalize the tree and report its arrivals
 detailed_placement

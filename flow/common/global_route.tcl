@@ -10,16 +10,21 @@ set_wire_estimates
 set_flow_dont_use
 set block [ord::get_db_block]
 
+# Read the constraints first, so that the router knows the clock nets and routes them ahead of the rest
+set ::clock_tree_built 1
+read_constraints sdc/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+
 # Route on the partition's own layers, the power straps' M6 included
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 puts "grt: global route done"
 
-# Time on the global routes
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+# Time on the global routes, with the budgets read again from the routed tree
 estimate_parasitics -global_routing
 read_constraints sdc/${level}_flow.sdc
 set_propagated_clock [all_clocks]

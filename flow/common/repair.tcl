@@ -5,7 +5,8 @@ source flow/common/checks.tcl
 source flow/$level/settings.tcl
 read_db $build/3_1_place.odb
 read_corner SS
-read_constraints sdc/${level}_func.sdc
+# The flow constraints leave scan_en free, so that repair buffers its net, which reaches every scan flop
+read_constraints sdc/${level}_flow.sdc
 set_wire_estimates
 set_flow_dont_use
 estimate_parasitics -placement

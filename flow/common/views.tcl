@@ -19,18 +19,20 @@ if {$source eq "6_final"} {
 }
 read_constraints sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]
-puts "views: $corner from $source"
-file mkdir $build/views
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+puts "views: $corner from $source into $views"
+file mkdir $views
 
 # Timing model of this corner
-set library $build/views/${level}_$corner.lib
+set library $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $library
 puts "views: $library written"
 
-# Layout abstract, once
+# Layout abstract, once. Every layer that holds a shape is blocked whole, so the top routes over the
+# partition on M7 alone, and an abstract from the global routes blocks what a routed one does.
 if {$corner eq "SS"} {
-    write_abstract_lef $build/views/$level.lef
-    puts "views: $build/views/$level.lef written"
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    puts "views: $views/$level.lef written"
 }
 
 # Report the clock latency as the model gives it
@@ -44,6 +46,15 @@ foreach kind {min max} {
     }
 }
 report_clock_arrivals views clk_core
+
+# Keep the mean register arrival at SS, which the top's tree balance takes as this partition's latency
+if {$corner eq "SS"} {
+    set mean [lindex [dict get [clock_arrivals clk_core] default] 0]
+    set channel [open $views/${level}_latency.txt w]
+    puts $channel [format %.1f $mean]
+    close $channel
+    puts [format "views: latency %.1f ps written to %s" $mean $views/${level}_latency.txt]
+}
 
 # Report the largest slew at a pin of the clock tree
 set worst 0
