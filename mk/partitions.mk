@@ -152,10 +152,16 @@ build/$(1)/stamps/5_2_route.sha: FORCE
 build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb build/$(1)/stamps/5_2_route.sha
 	$$(call partition_stage,$(1),flow/common/detail_route.tcl)
 
+# Timing repair on the extracted routes, and the touched nets routed again
+build/$(1)/stamps/5_2_route_repair.sha: FORCE
+	$$(call partition_stamp,flow/common/route_repair.tcl $$($(1)_BACKEND))
+build/$(1)/5_2_route_repair.odb: build/$(1)/5_2_route.odb build/$(1)/stamps/5_2_route_repair.sha
+	$$(call partition_stage,$(1),flow/common/route_repair.tcl)
+
 build/$(1)/stamps/5_3_fill.sha: FORCE
 	$$(call partition_stamp,flow/common/fill.tcl $(PARTITION_COMMON))
-build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.odb build/$(1)/stamps/5_3_fill.sha
-	$$(call partition_stage,$(1),flow/common/fill.tcl)
+build/$(1)/5_3_fill.odb: build/$(1)/5_2_route_repair.odb build/$(1)/stamps/5_3_fill.sha
+	$$(call partition_stage,$(1),flow/common/fill.tcl,FILL_FROM=5_2_route_repair)
 
 route-$(1): build/$(1)/5_3_fill.odb
 

@@ -4,8 +4,8 @@ source flow/aggregator/settings.tcl
 
 # Partition views
 # A view written from a placed partition presents its whole unbuffered clock net at clk_core (2.3 pF on the
-# normalizer), where a routed one has a root buffer. The stages after placement read copies that give such a
-# pin the load of a root buffer, and leave a routed partition's view as it is.
+# normalizer), where a routed one has a root buffer. The stages after placement read copies that give a pin
+# over 100 fF the load of a root buffer, and leave a routed partition's view as it is.
 set partition_clock_pin_cap 5.0
 proc use_view_copies {} {
     global build partition_clock_pin_cap
@@ -18,7 +18,7 @@ proc use_view_copies {} {
         if {![regexp $pattern $text -> head value]} {
             error "no capacitance on clk_core in $::env($name)"
         }
-        if {$value > 20.0} {
+        if {$value > 100.0} {
             regsub $pattern $text "\\1$partition_clock_pin_cap;" text
             puts "aggregator: clk_core load in [file tail $::env($name)] taken as $partition_clock_pin_cap fF, not $value fF"
         }
@@ -30,20 +30,21 @@ proc use_view_copies {} {
     }
 }
 
-# Clock tree
-set cts_root_buffer BUFx12f_ASAP7_75t_L
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Clock tree, in SLVT like the partitions' trees. With the top's tree in LVT and the partitions' in SLVT,
+# arrivals balanced at SS left the top's registers 76 ps ahead of the partitions' at FF.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set trunk_inverter INVx11_ASAP7_75t_SL
 set trunk_pitch 90.0
 set tap_buffer BUFx4_ASAP7_75t_SL
 set tap_inverter INVx4_ASAP7_75t_SL
-set delay_buffer BUFx2_ASAP7_75t_L
-set delay_step 18.0
-set output_leaf_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_SL
+set delay_step 17.0
+set output_leaf_buffer BUFx16f_ASAP7_75t_SL
 
 # Leaf balance: delay buffers of about this many ps at SS, up to the arrival of this share of registers
-set cts_balance_buffer BUFx4_ASAP7_75t_L
-set cts_balance_step 16
+set cts_balance_buffer BUFx4_ASAP7_75t_SL
+set cts_balance_step 15
 set cts_balance_share 0.9
 
 # Clock latency inside each partition as its view times it, from its clock pin to its registers, in ps: the
@@ -69,13 +70,20 @@ set merge_latency [partition_latency merge]
 # The merge's registers run this much ahead of the normalizers', inside the 0 to 30 ps window, and every
 # balanced arrival lands within the tolerance below its target.
 set merge_lead 15.0
+
+# The trunk is mostly wire, which slows less from FF to SS than the trees' cells do. Balanced at SS, the
+# partitions' registers came 58 ps after the top's at FF, and the capture ports, which pass straight from
+# the top's pins into the normalizers, took 6,742 hold buffers in the 3.24 um north strip. The top's
+# registers are set this much after the partitions' at SS, where boundary paths have setup to spare, so
+# that they come about level at FF. It stays inside the 100 ps allowed across partitions.
+set top_lag 80.0
 set balance_tolerance 8.0
 
-# Repair after the tree. The hold margin covers hold that reads worse in flat timing. The builder leaves the
-# branches behind clock gates up to 80 ps later than the free ones, and their flops feed each other's D
-# and SI pins directly, so hold repair needs more than the default fifth of the instance count in buffers.
+# Repair after the tree. The top's hold is read on the partitions' views, as in flat timing, so its margin
+# is half the partitions'. Its flops feed each other's D and SI pins directly, so hold repair needs more
+# than the default fifth of the instance count in buffers.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 5
 set hold_buffer_percent 40
 
 # Routing after the tree

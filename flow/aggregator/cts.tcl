@@ -21,6 +21,8 @@ foreach inst $partitions {
 puts "aggregator: [llength $partitions] partition clock pins detached"
 
 # Build the register trees of clk_core and hclk
+# The flow keeps SLVT out of the logic, so the tree's own cells are released for this stage alone
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 set root_iterms {}
@@ -90,13 +92,17 @@ foreach inst $partitions {
 }
 set pins [lsort -real -index 0 $pins]
 
+# Feed the top's register tree through a buffer at the pin, so that the delay cells added ahead of it
+# later leave the pin's load, and with it the trunk's timing, as measured
+set port_x [microns [[[lindex [$clock_port getBPins] 0] getBBox] xMin]]
+delay_before $root_buffer clock_root_input [expr {$port_x + 4.0}] 1.0
+
 # Run the trunk north from the clock pin to the middle channel and east along it, as a chain of inverters
 # trunk_pitch um apart. An inverter is about half a buffer's delay at SS, and the trunk sets how early the
 # northeast normalizer can be clocked. Each partition pin has a tap of its own from the nearest trunk
 # node: a buffer where the node is in phase with the clock pin, an inverter where it is not.
 set merge_box [[instances_of merge] getBBox]
 set channel_y [expr {[microns [$merge_box yMax]] + $macro_halo + 1.0}]
-set port_x [microns [[[lindex [$clock_port getBPins] 0] getBBox] xMin]]
 set trunk_x [expr {$port_x + 2.0}]
 set trunk [add_buffer $trunk_inverter clock_trunk_0 $port_net $trunk_x 1.0]
 set inverted 1
@@ -174,8 +180,8 @@ dict for {name entry} $taps {
     puts [format "aggregator: %s clock pin at %.1f ps against %.1f ps, %d delay buffers" $name $arrival $target $count]
 }
 
-# Delay the top's own registers to the normalizers' boundary registers
-set top_target [expr {$normalizer_arrival + $normalizer_latency}]
+# Delay the top's own registers to the normalizers' boundary registers, and top_lag beyond them
+set top_target [expr {$normalizer_arrival + $normalizer_latency + $top_lag}]
 set count 0
 while 1 {
     estimate_parasitics -placement

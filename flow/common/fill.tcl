@@ -1,7 +1,9 @@
 # Filler cells
 
 source flow/common/setup.tcl
-read_db $build/5_2_route.odb
+# Partitions fill their repaired routes, the top its routes as they are
+set source [expr {[info exists ::env(FILL_FROM)] ? $::env(FILL_FROM) : "5_2_route"}]
+read_db $build/$source.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows, then join the fillers' rails to the supplies
