@@ -9,8 +9,13 @@ help:
 
 include $(sort $(wildcard mk/*.mk))
 
-# Rebuild every level to GDS, then run the sign-off command and the own checks
+# Rebuild every level to GDS, then run the sign-off command at every level and the own checks. A level that
+# fails does not stop the others; the target fails at the end if any did.
 .PHONY: signoff
-signoff: signoff-normalizer signoff-merge final-aggregator gds-aggregator
-	signoff run signoff/aggregator.toml --out build/signoff/aggregator
-	$(MAKE) own-checks
+signoff: final-normalizer views-normalizer final-merge views-merge final-aggregator
+	@failed=0; \
+	for level in normalizer merge aggregator; do \
+		signoff run signoff/$$level.toml --record --out build/signoff/$$level || failed=1; \
+	done; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed

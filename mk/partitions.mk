@@ -152,16 +152,10 @@ build/$(1)/stamps/5_2_route.sha: FORCE
 build/$(1)/5_2_route.odb: build/$(1)/5_1_grt.odb build/$(1)/stamps/5_2_route.sha
 	$$(call partition_stage,$(1),flow/common/detail_route.tcl)
 
-# Timing repair on the extracted routes, and the touched nets routed again
-build/$(1)/stamps/5_2_route_repair.sha: FORCE
-	$$(call partition_stamp,flow/common/route_repair.tcl $$($(1)_BACKEND))
-build/$(1)/5_2_route_repair.odb: build/$(1)/5_2_route.odb build/$(1)/stamps/5_2_route_repair.sha
-	$$(call partition_stage,$(1),flow/common/route_repair.tcl)
-
 build/$(1)/stamps/5_3_fill.sha: FORCE
 	$$(call partition_stamp,flow/common/fill.tcl $(PARTITION_COMMON))
-build/$(1)/5_3_fill.odb: build/$(1)/5_2_route_repair.odb build/$(1)/stamps/5_3_fill.sha
-	$$(call partition_stage,$(1),flow/common/fill.tcl,FILL_FROM=5_2_route_repair)
+build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.odb build/$(1)/stamps/5_3_fill.sha
+	$$(call partition_stage,$(1),flow/common/fill.tcl)
 
 route-$(1): build/$(1)/5_3_fill.odb
 
@@ -218,7 +212,7 @@ image-routed-$(1): runs/$(1)_routed.png
 
 # Sign-off on the routed database and its GDS
 signoff-$(1): build/$(1)/6_final.odb build/$(1)/6_final.gds
-	signoff run signoff/$(1).toml --out build/signoff/$(1)
+	signoff run signoff/$(1).toml --record --out build/signoff/$(1)
 
 # Constraints and taps held to the limits before routing
 early-$(1): build/$(1)/3_2_repair.odb

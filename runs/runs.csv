@@ -32,3 +32,11 @@ aggregator,clock tree (latency as the views time it),-182.1,,-74.6,,,,,b636b10,a
 aggregator,tree repair (20% hold buffers),0.0,,,,,,,b636b10,aggregator_backend.rst
 aggregator,tree repair (40% hold buffers),4.1,0.0,-16.0,,,6611,49036,b636b10,aggregator_backend.rst
 aggregator,global route after the tree (stopped in overflow iterations),,,,not cleared,,,49036,b636b10,aggregator_backend.rst
+normalizer,clock tree and repair (balanced and split SLVT tree),37.0,,7.4,,,,57472,5c1846b,partition_clock_trees.rst
+normalizer,global route (M2 and M3 derated),-22.5,,-37.3,0,,,57472,5c1846b,partition_clock_trees.rst
+normalizer,detailed route and extraction (func),-9.9,-9.9,-43.6,0,0,10439,57472,cdf0121,partition_routing.rst
+normalizer,routed repair (stopped in its detailed route),0.4,,5.0,,205409 at 70% of pass 1,,,cdf0121,partition_routing.rst
+merge,clock tree and repair (balanced and split SLVT tree),-17.2,,4.8,,,,47728,5c1846b,partition_clock_trees.rst
+merge,global route (M2 and M3 derated),-21.4,,-8.7,0,,,47728,5c1846b,partition_clock_trees.rst
+merge,detailed route and extraction (func),-6.8,-18.7,-6.9,0,0,7330,47728,cdf0121,partition_routing.rst
+merge,routed repair (stopped in its detailed route),-6.8,,5.0,,120774 at 30% of pass 1,,,cdf0121,partition_routing.rst

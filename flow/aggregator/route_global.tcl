@@ -17,7 +17,9 @@ set_propagated_clock [all_clocks]
 # Keep a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 pin_access
-global_route -congestion_report_file $build/reports/congestion_cts.rpt -verbose
+# Stop after a bounded number of rounds on overflow, and leave what remains to the detailed router: the
+# router otherwise spends an hour in its extra rounds on the channels' last few edges
+global_route -congestion_report_file $build/reports/congestion_cts.rpt -allow_congestion -congestion_iterations 15 -verbose
 puts "aggregator: global route done"
 
 # Time on the global routes, with the budgets read again from the routed tree

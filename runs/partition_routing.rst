@@ -1,0 +1,133 @@
+Partition routing and first sign-off
+====================================
+
+Both partitions were routed from the clock trees of ``runs/partition_clock_trees.rst``
+(RTL of commits 3ee0b2c and 4a3c9ce, flow of commit 5c1846b), through fill,
+extraction, GDS, views and a full ``signoff run``. The normalizer's router ran
+on 7 threads and the merge's on 6, side by side.
+
+Global route
+------------
+
+The global routes now read the constraints first, so the router knows the
+2,263 clock nets, and M2 and M3 keep half and 60% of their tracks for the
+detailed router. Neither partition overflowed::
+
+    M2   44.28%   M3   47.23%   M4   21.80%   M5   29.17%   M6   14.21%    (normalizer)
+    M2   41.05%   M3   45.02%   M4   35.21%   M5   10.68%   M6   10.87%    (merge)
+
+Detailed route
+--------------
+
+Both routes ended with no violation, the normalizer after 29 iterations and
+61 minutes, the merge after 20 and 57 minutes, in 17 and 14 GB::
+
+    normalizer: 15588 2299 1680 171 56 51 51 18 18 14 ... 3 3 4 3 3 0
+    merge:      12308 1365 767 17 6 6 3 3 2 2 2 1 1 1 1 1 2 2 2 0
+
+The first pass gave 15,588 markers on the normalizer against 19,410 in the
+first build, still nine in ten of them on M2 and M3. The last dozen held for
+twenty iterations at the south edge, between pins on M5 and the VSS straps
+next to them::
+
+    violation type: Metal Spacing
+        srcs: net:leaf_key[46] net:VSS
+        bbox = (5.8320, 0.2480) - (5.8440, 0.3230) on Layer M5
+
+Timing on the extracted routes
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Slew misses
+   * - normalizer, func
+     - -9.9
+     - -43.6
+     - -38.1
+     - 93
+   * - normalizer, shift
+     - +2,405.7
+     - -36.9
+     - -26.8
+     - 93
+   * - merge, func
+     - -6.8
+     - -1.7
+     - -6.9
+     - 0
+   * - merge, shift
+     - +2,407.9
+     - +25.5
+     - +16.7
+     - 0
+
+The register arrivals spread wider on the extracted wires than on the
+placement estimate that the tree was balanced on (normalizer 78.8 ps against
+28.7 ps at SS), and the hold misses are at input registers on the late leaves
+(``cfg_allowance_in[19]``). The normalizer's setup miss is ``leaf_key[209]``,
+whose register drives the pin through an INVx1; the merge's are the slot clock
+gates' enables behind ``leaf_valid``.
+
+Repair on the routed database
+-----------------------------
+
+A stage was tried that extracts the routed database, repairs on the extracted
+wires and routes the touched nets again (``global_route -start_incremental``,
+``repair_timing``, ``detailed_placement``, the wires of every touched net
+removed, ``global_route -end_incremental``, ``detailed_route``). Repair itself
+closed the normalizer with one resize and 160 hold buffers::
+
+    eco: routed, setup -9.9 ps, hold -43.6 ps
+    eco: hold repaired, setup 0.4 ps, hold 5.0 ps
+    eco: 3623 nets touched, 1246 wires removed
+
+but the detailed router then routed the whole partition again and stood at
+205,409 violations at 70% of its first pass (the merge at 120,774), so both
+were stopped after ten minutes and the stage was taken out of the flow. The
+partitions were filled and finished from their clean routes, and their timing
+misses stand open. The repair needs an incremental route that keeps the
+untouched wires.
+
+Fill first stopped on the threshold implants (``DPL-0050 No fillers found
+for RVTN``); the fill stage now offers the fillers of all three thresholds.
+
+Sign-off
+--------
+
+``signoff run`` on each partition, with the routed views written one corner a
+session. The normalizer passed lock, size, coverage, design, bench, gatesim,
+mutants, equivalence, RTL, structure, crossings, placement, macros, grid,
+routing, antenna, power, DRC, LVS, corners, parasitics, constraints and
+exceptions. It failed::
+
+    ir           drop/VDD: 0.94635 % (at most 0.5), 5.96 mV at leaf[3].u_skew_fifo/u_sram_high/u_macro
+    slack        output_setup/func/SS: -0.011042 ns, leaf[3].u_leaf_port/leaf_key[17] to leaf_key[209]
+    slack        hold/func/SS: -0.041521 ns, cfg_allowance[19] to cfg_allowance_in[19]; 238 of 17262 endpoints miss
+    slack        hold/func/FF: -0.038096 ns; 452 of 17262 endpoints miss
+    clocks       port_skew/func/SS/clk_core: 0.05701 ns (at most 0.053334); 93 of 2003 port registers over
+    clocks       slew/func/TT: 81.838 ps (at most 60), leaf[1].u_leaf_port/credits[1]/CLK; 5 of 8326 pins over
+    electrical   slew/func/SS: 93 pins over; worst sync_master_in[32]/SI 0.5515 ns (at most 0.32)
+    electrical   port_buffers: 592 ports meet logic with no buffer or pad between
+
+The record check failed too, because the run was made without
+``--record``; the sign-off targets now record.
+
+Causes and next steps
+---------------------
+
+- Hold, port skew and clock slew: the tree is balanced on the M5 estimate,
+  and the upper tree's long nets are slower on the routes. The balance has to
+  be taken on the global routes, or the upper levels split like the leaves.
+- Port buffers: the partitions' ports reach logic directly. Placement has to
+  buffer every switching port, as the top's does.
+- IR drop: the register files at 1.2 mW each sit in the southern 72 um of the
+  columns, and the drop there is twice the partition's share of 0.5%.
+- Setup: the INVx1 at ``leaf_key[209]`` and the merge's gate enables. The
+  enables come from the ``leaf_valid`` pins through two gates into clock
+  gates whose clock pin sits 170 ps ahead of their registers; cloning each
+  gate at its register group would give the enable that time back.
