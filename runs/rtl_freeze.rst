@@ -1,0 +1,92 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 3ee0b2c. Every file under ``rtl/`` is as that
+commit left it, and every routed database of the first full pass was built
+from it. Changes after this point go in as ECO patches in ``eco/``, applied by
+make to a copy, so that the frozen design rebuilds as it is.
+
+RTL changes that the runs called for
+------------------------------------
+
+The first pass was read for misses whose cause is in the RTL. None was changed,
+for these reasons:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report line
+     - Cause
+     - Why not in the RTL
+   * - ``grt: on global routes, setup -28.8 ps`` (first normalizer build),
+       ``sync_port_in[1]`` through the servo's decode into
+       ``pending[1].error[51]``
+     - fanout 52 of the decoded port on a path that also crossed a late leaf
+     - gone in the second build: the routed normalizer's only setup miss is
+       ``leaf_key[209]``, an output driven by an INVx1
+   * - ``setup/func/SS: -0.007027 ns, leaf_valid[14] to
+       leaf[14].u_leaf/u_buffer/slot[2].u_clock_gate/u_icg/ENA``
+     - a port drives a clock gate's enable through two gates, and the gate's
+       clock pin is 170 ps ahead of its registers
+     - an input register would add a cycle to the credit loop and raise
+       ``LEAF_DEPTH`` from 4 to 5 (16 x 112 more flops); cloning the gate at
+       its register groups gives the enable the same time in the layout
+   * - ``output_setup/func/SS: -0.011042 ns`` at ``leaf_key[209]``
+     - the output register's QN drives the pin through an INVx1 across the
+       partition
+     - drive strength, a layout fix
+
+Coverage
+--------
+
+Line and branch coverage of each level's testbench runs, from ``signoff run
+--only coverage`` on this RTL (commit 6fd1b61's tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - aggregator
+     - 98.7% (658 of 667)
+     - 98.3% (298 of 303)
+   * - normalizer
+     - 98.0% (433 of 442)
+     - 97.5% (196 of 201)
+   * - merge
+     - 100% (46 of 46)
+     - 100% (21 of 21)
+
+Coverage now runs in CI with the lock, design, bench and mutants checks of
+every level.
+
+Die outline
+-----------
+
+The utilization targets give these outlines, which the routed partitions
+hold at 50% each (``report_design_area`` on the routed databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Utilization, routed
+   * - ``aggregator`` (die)
+     - 512.352
+     - 234.09
+     - 119,936
+     - channels 11.88 um
+   * - ``normalizer``
+     - 119.232
+     - 177.66
+     - 21,183
+     - 50% (target 52%)
+   * - ``merge``
+     - 508.032
+     - 29.43
+     - 14,951
+     - 50% (target 50%)
