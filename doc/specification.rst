@@ -770,24 +770,46 @@ budget below is for SS, with wire taken at 30 ps per 100 um.
 
 The larger die adds about 58 ps of wire to this path compared with the plan's
 outline, and leaves about 343 ps for every buffer, clock gate and leaf level
-between the pin and the farthest register. No clock tree has been built yet,
-so this budget is unchecked.
+between the pin and the farthest register.
+
+As built, the trunk is a chain of SLVT inverters (INVx11) 90 um apart, north
+from the pin to the middle channel and east along it. An inverter costs about
+half a buffer's delay at SS. Each partition pin has a tap of its own from the
+nearest trunk node, a buffer or an inverter as the node's phase requires, and
+delay cells ahead of the taps bring the pins together. On the placement
+estimate the northeast normalizer's pin is at 266.8 ps and its routed tree
+adds up to 291.5 ps, so its farthest register is at about 558 ps.
+
+Each partition's tree, and the top's own, is built in SLVT and then balanced
+at its leaves. Every leaf that reaches its registers early is delayed by a
+chain of buffers up to the arrival of nine tenths of the registers, and every
+clock net whose far sinks see an edge slower than 55 ps at SS is split by a
+copy of its driver. The register files' clock pins, 25 fF each, hang on a
+buffer of their own at the depth of a register leaf.
+
+The trunk is mostly wire, and wire slows less than cells from FF to SS.
+Balanced at SS, the partitions' registers came 58 ps after the top's at FF,
+which would need hold buffers on every path from the top into a partition.
+The top's own registers are therefore set 80 ps after the partitions'
+boundary registers at SS, inside the 100 ps that the chip allows, and come
+about level with them at FF. That puts the top's registers over the 595 ps
+insertion limit (628 ps) and is an open item.
 
 The chip allows 100 ps of skew across partitions. Because boundary paths carry
 only wire, the design's own target is tighter. The mean clock arrivals at the
-boundary registers of all partitions, and of the top's registers on partition
-paths, lie within 30 ps of each other, with the merge the earliest by 0 to 30
-ps. The top's tree is balanced to each partition's own insertion as its
-abstract reports it.
+boundary registers of all partitions lie within 30 ps of each other, with the
+merge the earliest by 0 to 30 ps. The top's tree is balanced to each
+partition's own insertion as its abstract reports it.
 
 An early merge works for hold on the 1,824 leaf-bus bits that it captures and
 against hold on the 133 bits that it launches (16 credits and the 117-bit
 merged record). The 133 paths that the merge launches may need hold buffers
 at FF, and the top counts up to three a path, about 400 cells.
 
-The macros' clock pins are joined to leaves of the normalizer's register tree
-after that tree is built, so that the macros are clocked with the registers
-that drive them. Their 50 ps of input hold then needs few buffers. The output
+The macros' clock pins join the normalizer's register tree after that tree
+is built, on a buffer of their own fed from the parent of the nearest register
+leaf, so that the macros are clocked with the registers that drive them. Their
+50 ps of input hold then needs few buffers. The output
 stage's clock leaves must be built with room for the 133 flops that the ECO
 moves onto them (see "ECO plan").
 

@@ -115,7 +115,18 @@ exceptions. It failed::
     electrical   port_buffers: 592 ports meet logic with no buffer or pad between
 
 The record check failed too, because the run was made without
-``--record``; the sign-off targets now record.
+``--record``; the sign-off targets now record. With the pending rows brought
+to these figures, the recorded runs end::
+
+    SIGNOFF OPEN normalizer (not signed off): 23 passed; open: ir, slack, clocks, electrical
+    SIGNOFF OPEN merge (not signed off): 25 passed; open: slack, electrical
+
+The merge passes everything but its six setup and thirteen hold endpoints and
+its port buffers: clock-pin slew 44.7 ps at TT, port-register skew 29.1 ps,
+static drop 0.25%, utilization 50.0%, and DRC and LVS pass. In the
+normalizer's power run the register files take 51.0 mW of the 67.0 mW, far
+over the specification's 1.2 mW each, so its IR drop rests on that figure and
+is an estimate.
 
 Causes and next steps
 ---------------------

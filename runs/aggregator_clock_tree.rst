@@ -1,0 +1,118 @@
+Top-level clock tree, second build
+==================================
+
+These runs rebuilt the top's tree on the placed top (``repair.odb``, placed on
+the partitions' early views from their global routes, -1.6 ps at SS). The
+tree stages read the same early views (``make cts-aggregator
+NORMALIZER_VIEWS=build/normalizer/views_early MERGE_VIEWS=build/merge/views_early``),
+whose latencies are 250.3 ps for the normalizer and 333.0 ps for the merge at
+SS. The routed views, written later, give 236.0 ps and 310.7 ps, so the
+partitions' registers now come 14 and 22 ps earlier than this balance
+assumed. Figures are at SS on the placement estimate unless stated.
+
+Trunk
+-----
+
+The first trunk (BUFx12f at each normalizer's pin, about 120 um apart)
+brought the northeast normalizer's pin to 373 ps. Each stage spent 28 ps in
+the wire and up to 71 ps in the buffer, with 87 to 94 ps edges at the buffer
+inputs. Three trunks were tried on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk
+     - ``u_normalizer_3`` pin (ps)
+   * - BUFx12f, LVT, at each normalizer pin
+     - 373.5
+   * - BUFx16f, LVT, every 90 um
+     - 350.9
+   * - INVx11, LVT, every 90 um
+     - 305.9
+   * - INVx11, SLVT, every 90 um (kept)
+     - 266.8
+
+An inverter is about half a buffer's delay. Taps are buffers where the trunk
+node is in phase with the pin and inverters where it is not. A buffer at the
+pin now feeds the top's register tree, because the delay cells later added
+ahead of that tree had lightened the pin's load and moved every partition pin
+30 ps earlier than the balance had measured.
+
+Register trees
+--------------
+
+The top's own trees are balanced at their leaves like the partitions'
+(``flow/common/clock_balance.tcl``). ``clk_core`` took 454 delay buffers and
+``hclk`` 261. With the top's tree in LVT and the partitions' in SLVT, the two
+scale apart between corners: balanced at SS, the top's registers were 76 ps
+ahead of the partitions' at FF, and hold repair added 13,342 buffers. The
+top's tree is now in SLVT as well (the top's logic keeps no SLVT cell).
+
+Corner skew
+-----------
+
+Even with both trees in SLVT, the trunk is mostly wire, which slows less
+from FF to SS than cells do. Balanced at SS, the normalizers' capture
+registers came 58 ps after the top's at FF::
+
+    331.6   input external delay (the top's mean arrival)
+    349.2 v u_normalizer_3/cap_descriptor[165] (normalizer)
+    226.3 ^ u_normalizer_3/clk_core (normalizer)
+    167.8   library hold time
+    -52.9   slack (VIOLATED)
+
+The capture ports pass from the top's pins straight into the normalizers, and
+their hold buffers filled the 3.24 um north strip (6,742 of them). The top's
+registers are now set ``top_lag`` after the partitions' boundary registers at
+SS, where boundary paths have setup to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``top_lag`` (ps)
+     - Top registers, mean at SS (ps)
+     - Hold buffers
+     - In the north strip
+     - Cells
+   * - 0 (LVT top tree)
+     - 533.7
+     - 13,342
+     - 6,742
+     - 58,785
+   * - 30 (SLVT)
+     - 548.2
+     - 13,868
+     - 6,742
+     - 49,623
+   * - 80 (SLVT, kept)
+     - 596.6
+     - 9,185
+     - 2,662
+     - 44,944
+
+The kept tree::
+
+    aggregator: u_normalizer_0 clock pin at 281.4 ps at SS
+    aggregator: u_normalizer_1 clock pin at 274.8 ps at SS
+    aggregator: u_merge clock pin at 175.0 ps at SS
+    aggregator: u_normalizer_2 clock pin at 268.8 ps at SS
+    aggregator: u_normalizer_3 clock pin at 266.8 ps at SS
+    cts: clk_core at SS, 4800 registers, insertion mean 596.6 ps, max 628.4 ps, min 581.6 ps, spread 46.7 ps
+    cts: clk_core at FF, 4800 registers, insertion mean 381.6 ps, max 414.6 ps, min 370.3 ps, spread 44.4 ps
+
+The northeast normalizer's farthest register is its pin plus its view's
+largest latency: 266.8 + 291.5 = 558 ps on the routed view, inside 595 ps.
+The top's own registers, though, reach 628 ps, over the insertion limit, and
+sit 80 ps after the partitions' at SS, inside the 100 ps allowed across
+partitions but far from the plan's 30 ps.
+
+Open
+----
+
+- The real fix is to keep the capture ports' hold inside the normalizers,
+  where there is room: their input minimum of 53 ps assumes a partner
+  register, but a capture port is the top's pin and a buffer. With it, the
+  top's registers could go back to the partitions' arrival and under 595 ps.
+- The merge is clocked 175 ps at its pin, and its routed latency of
+  310.7 ps puts its registers 30 ps ahead of the normalizers', at the edge of
+  the plan's 0 to 30 ps.

@@ -7,39 +7,45 @@ cycle. It is built in ASAP7 at 937.5 MHz as a top level (`aggregator`) that
 holds four copies of a hardened `normalizer` partition, each with eight
 `fakeregfile_128x64` SRAM macros, and one hardened `merge` partition.
 
-![Placed top level: four normalizers along the north edge, the merge below them, the top's own cells in the middle and south channels](runs/aggregator_placed.png)
+![Routed normalizer partition: the eight register files in the southern columns, logic above them](runs/normalizer_routed.png)
 
-The picture is the placed top, with the partitions drawn as their abstracts
-(`runs/aggregator_placed.png`). The partitions' own pictures are
-`runs/normalizer_placed.png` and `runs/merge_placed.png`.
+The picture is the routed normalizer (`runs/normalizer_routed.png`). The
+routed merge is `runs/merge_routed.png` and the placed top
+`runs/aggregator_placed.png`.
 
 ## Status
 
-**Nothing is signed off.** Every level is at full size, synthesized, placed
-on its designed floorplan with scan flops and clock gates, given its clock
-tree and repaired at SS and FF. The partitions are globally routed with no
-overflow; no level is detail-routed yet, so there is no GDS, no extracted
-timing and no full `signoff` run. The open items stand in `signoff/pending`.
+**Nothing is signed off.** Both partitions are routed with no router
+violation, filled, extracted and streamed to GDS, and `signoff run` has run on
+each in every mode and corner: DRC, LVS, equivalence, gate-level simulation,
+antenna, grid and the rest pass, and each is left open on timing and a few
+electrical items (below). The top is placed, its clock tree built and
+repaired, and its global route was still clearing overflow when this
+revision was written, so the top has no routed database, GDS or sign-off run
+yet. The RTL is frozen at commit 3ee0b2c (`runs/rtl_freeze.rst`). Every open
+item stands in `signoff/pending`.
 
-Figures come from `runs/runs.csv` (the run, stage and RTL commit of each)
-and the records beside it. The RTL of every figure below is commit 3ee0b2c
-or later; the testbench figures are from commit a193346.
+Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
+them. The partitions' figures are from the sign-off runs of commit 6fd1b61's
+flow on the RTL of commit 3ee0b2c; the top's are from its tree stages of the
+same flow, on the partitions' early views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained merge rate | 1000 records per 1000 cycles | 1000 | bench run `workload` |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level (10 runs at the top); top 26/30 and 15/20, normalizer 28/30, merge 29/30; top coverage passes | `signoff --only lock,design,bench,mutants,coverage` |
-| Normalizer setup and hold at SS | no negative slack | placed +54.4 ps; after tree and repair +9.6 / +7.6 ps; on global routes -28.8 / -31.4 ps | `runs/normalizer_route.rst` |
-| Merge setup and hold at SS | no negative slack | placed +145.0 ps; after tree and repair -3.7 / +5.1 ps; on global routes -12.2 / -0.5 ps | `runs/merge_route.rst` |
-| Top setup and hold at SS (partition views from placement) | no negative slack | placed -3.8 ps; after tree and repair +4.1 / -16.0 ps | `runs/aggregator_backend.rst` |
-| Clock insertion | at most 595 ps | about 690 ps to the farthest normalizer flop (estimate from the trunk and the partition's own tree) | open |
-| Skew across partitions | at most 100 ps | merge pin 25 ps ahead of the normalizers' at the top; flat skew not measured | open |
-| Clock-pin slew at TT | at most 60 ps | normalizer 103.6 ps, merge 125.1 ps | open |
-| SLVT share | at most 28% | normalizer 19.8%, merge 19.9%, top 0%, flat 17.7% | `make slvt-share` |
-| Utilization | normalizer 52%, merge 50%, routed | after the tree 50% and 48%, not routed | open |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level, on RTL and on the routed partitions' netlists; coverage 98.7% / 98.4% (top), 98.0% / 97.5% (normalizer), 100% (merge) | `signoff` |
+| Normalizer setup / hold at SS, routed | no negative slack | -11.0 ps / -41.5 ps (hold -38.1 ps at FF) | `runs/partition_routing.rst` |
+| Merge setup / hold at SS, routed | no negative slack | -7.0 ps / -2.0 ps (hold -6.9 ps at FF) | `runs/partition_routing.rst` |
+| Top setup / hold at SS, after the tree | no negative slack | +2.9 ps / -5.4 ps on placement estimates; not routed | `runs/aggregator_clock_tree.rst` |
+| DRC and LVS | clean | normalizer and merge clean; top not streamed | `signoff` |
+| Clock insertion | at most 595 ps | northeast normalizer's farthest register 558 ps (pin 266.8 ps plus the routed view's 291.5 ps); the top's own registers up to 628 ps | `runs/aggregator_clock_tree.rst` |
+| Skew across partitions | at most 100 ps | top registers 80 ps after the partitions' at SS, by design (see the record); flat skew not measured | open |
+| Clock-pin slew at TT | at most 60 ps | normalizer 81.8 ps at 5 of 8,326 pins; merge 44.7 ps | `signoff` |
+| SLVT share | at most 28% | normalizer 22.3%, merge 24.8%, top 5.0% (its clock tree alone), flat 20.3% | `make slvt-share` |
+| Utilization | normalizer 52%, merge 50%, routed | 49.8% and 50.0% | `signoff` |
 | Top channels | at most 12 um | 11.88 um | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | normalizer 4 x 2,081 and merge 4 x 2,652 flops clean; top not finished | `make scan-flush` |
-| Static IR drop | 2% per rail | not run | open |
+| Scan flush | every chain | every chain at every level flushes clean in Verilator (top: 22 chains, on its repaired tree) | `make scan-flush` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge 0.25%; top not run | `signoff` |
 | ECO revision | 55% out, sync on the south edge at 50% in | not started | open |
 
 Every level came in far above its cell estimate: the normalizer at 51,915
@@ -53,25 +59,27 @@ The die grew with them to 512.352 x 234.09 um.
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
 leaf protocol and the merge node (`make model`, no error), the RTL of every
-level, the top-level testbench with its reference model, the constraints of
-every level and mode, the flow through placement, clock tree and repair at
-every level, and global routing of the partitions.
+level (frozen), the top-level testbench with its reference model, coverage in
+CI, the constraints of every level and mode, the partitions' flow to GDS and
+views, and every sign-off check of the partitions except those listed below.
 
-Open: detailed routing of every level (the partitions' routers were stopped
-in their first passes), the top's global route after its tree, GDS and the
-layout and deck checks, the clock insertion and slew targets, flat timing
-and skew, the top's scan flush, IR drop, and the ECO revision. The RTL is
-not frozen yet.
+Open: the partitions' timing (hold at input registers on late leaves, a
+setup miss at one output and at the merge's slot clock gates), the
+normalizer's clock-pin slew, port-register skew and IR drop, buffers at the
+partitions' ports, the top's routing and everything after it (GDS, sign-off,
+flat timing, flat skew), the top's insertion and skew targets, and the ECO
+revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
+give the causes and the next steps.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: every level's lock, design, bench and mutants checks, the normalizer through global placement, the early sign-off check of every level, and the floorplan check with its failing case |
+| `bash .ci/run` | the test command: every level's lock, design, bench, mutants and coverage checks, the normalizer through global placement, the early sign-off check of every level, and the floorplan check with its failing case |
 | `make model` | the two Murphi models (Debian's `rumur`, installed with `apt-get install rumur`) |
 | `make place-normalizer`, `make final-merge`, `make final-aggregator` | a level through placement, or through routing to its final reports |
 | `make own-checks` | scan flush, SLVT share, flat timing, clock skew and routed floorplan checks |
-| `make signoff` | every level to GDS, the `signoff` command at every level, then the own checks |
+| `make signoff` | every level to GDS, the `signoff` command at every level (recording its figures), then the own checks |
 | `make doc-check` | parses every document |
 
 Every result goes under `build/`. The flow is ORFS through synthesis, then
