@@ -52,8 +52,9 @@ Corner skew
 -----------
 
 Even with both trees in SLVT, the trunk is mostly wire, which slows less
-from FF to SS than cells do. Balanced at SS, the normalizers' capture
-registers came 58 ps after the top's at FF::
+from FF to SS than cells do. With the top's registers set 30 ps after the
+partitions' at SS, a capture path into a normalizer still missed hold by
+52.9 ps at FF::
 
     331.6   input external delay (the top's mean arrival)
     349.2 v u_normalizer_3/cap_descriptor[165] (normalizer)
@@ -69,26 +70,35 @@ SS, where boundary paths have setup to spare:
 .. list-table::
    :header-rows: 1
 
-   * - ``top_lag`` (ps)
+   * - Top tree, ``top_lag`` (ps)
      - Top registers, mean at SS (ps)
      - Hold buffers
      - In the north strip
      - Cells
-   * - 0 (LVT top tree)
-     - 533.7
+   * - LVT, 0
+     - 531.9
      - 13,342
-     - 6,742
+     - not counted
      - 58,785
-   * - 30 (SLVT)
+   * - SLVT, 0
+     - 519.5
+     - 8,550
+     - not counted
+     - 52,914
+   * - SLVT, 30
      - 548.2
      - 13,868
      - 6,742
      - 49,623
-   * - 80 (SLVT, kept)
+   * - SLVT, 80 (kept)
      - 596.6
      - 9,185
      - 2,662
      - 44,944
+
+The LVT and first SLVT builds also lost their setup in legalization, which
+moved hold buffers up to 188 um out of the crowded strips (setup -522.9 and
+-580.2 ps after it).
 
 The kept tree::
 

@@ -16,7 +16,7 @@ Check             Database                                    Figure            
 ================  ==========================================  ===================================  ========
 Scan flush        normalizer ``6_final.odb``                  4 chains of 2,081 flops, 0 wrong     pass
 Scan flush        merge ``6_final.odb``                       3 chains of 2,652 and one of 2,650   pass
-Scan flush        top ``cts_repair.odb`` and both above       22 chains, 4,917 shifts              see below
+Scan flush        top ``cts_repair.odb`` and both above       22 chains, 0 wrong                   pass
 SLVT share        normalizer ``6_final.odb``                  12,838 of 57,472 cells, 22.34%       pass
 SLVT share        merge ``6_final.odb``                       11,832 of 47,728 cells, 24.79%       pass
 SLVT share        top ``cts_repair.odb``, own cells           2,260 of 44,944 cells, 5.03%         pass

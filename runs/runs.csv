@@ -40,3 +40,7 @@ merge,clock tree and repair (balanced and split SLVT tree),-17.2,,4.8,,,,47728,5
 merge,global route (M2 and M3 derated),-21.4,,-8.7,0,,,47728,5c1846b,partition_clock_trees.rst
 merge,detailed route and extraction (func),-6.8,-18.7,-6.9,0,0,7330,47728,cdf0121,partition_routing.rst
 merge,routed repair (stopped in its detailed route),-6.8,,5.0,,120774 at 30% of pass 1,,,cdf0121,partition_routing.rst
+aggregator,placement repair (early partition views),-1.6,,,,,,,cdf0121,aggregator_clock_tree.rst
+aggregator,tree and repair (LVT top tree),-522.9,-2682.5,-45.2,,,,58785,5c1846b,aggregator_clock_tree.rst
+aggregator,tree and repair (SLVT top tree),1.7,0.0,-5.4,,,,49623,cdf0121,aggregator_clock_tree.rst
+aggregator,tree and repair (top registers 80 ps after the partitions'),2.9,0.0,-5.4,,,,44944,cdf0121,aggregator_clock_tree.rst

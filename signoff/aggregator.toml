@@ -15,7 +15,7 @@ sdc = ["sdc/aggregator_func.sdc"]
 name = "shift"
 sdc = ["sdc/aggregator_shift.sdc"]
 
-# Partitions, as their placed abstracts
+# Partitions, as the views written from their routed databases
 [[macro]]
 name = "normalizer"
 lef = "build/normalizer/views/normalizer.lef"
