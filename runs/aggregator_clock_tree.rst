@@ -1,5 +1,5 @@
-Top-level clock tree, second build
-==================================
+Top-level clock tree and global route, second build
+===================================================
 
 These runs rebuilt the top's tree on the placed top (``repair.odb``, placed on
 the partitions' early views from their global routes, -1.6 ps at SS). The
@@ -126,3 +126,45 @@ Open
 - The merge is clocked 175 ps at its pin, and its routed latency of
   310.7 ps puts its registers 30 ps ahead of the normalizers', at the edge of
   the plan's 0 to 30 ps.
+
+Global route
+------------
+
+The global route after the tree reads the constraints first and routes the
+2,266 clock nets ahead of the rest. With the partitions' abstracts now
+blocking every layer that they use (M1 to M6), it did not clear its overflow:
+the stage's run was stopped after 67 rounds in 82 minutes, and a probe of the
+same database with two rounds a pass ended at::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              553509        400456           72.35%            52 /  5 / 222436
+    M3              682157        415854           60.96%             4 / 32 / 198490
+    M4              547798        300703           54.89%            28 /  2 / 102082
+    M5              514550        153049           29.74%             1 /  7 / 47087
+    M6              372271        120719           32.43%            16 /  1 / 46860
+    M7              330708         22244            6.73%             1 /  7 / 4320
+    Total          3000993       1413025           47.09%            102 / 54 / 621275
+
+Sorted by place, 59,223 of the overflow sits over the normalizer row and
+33,203 over the merge, where the routing layers below M7 have no capacity.
+The nets that overflow most are the configuration and sync-sample buses that
+the top broadcasts to every normalizer along the middle channel::
+
+    net6769: u_normalizer_2/cfg_relock_limit[2]@(336,53) u_normalizer_1/cfg_relock_limit[2]@(207,53) u_normalizer_0/cfg_relock_limit[2]@(77,53)
+    net7066: u_normalizer_3/sync_master_time[54]@(410,53) u_normalizer_2/sync_master_time[54]@(280,53) u_normalizer_1/sync_master_time[54]@(151,53)
+
+Each such bit runs east and west along the whole 12 um channel, and the
+channel cannot hold them all with the leaf buses and the top's own logic. The
+first build's global route had converged only because its abstracts left M2
+to M6 open over the partitions, where real partition wires lie. The top was
+therefore not routed in detail, and it has no GDS or sign-off run.
+
+Next steps for the top
+----------------------
+
+- Give the top horizontal tracks over the partitions: route the partitions'
+  signals on M2 to M5, and write their abstracts with M6 blocked only by the
+  straps, so that the broadcast buses can run east and west over the
+  normalizer row on M6.
+- Keep the capture ports' hold inside the normalizers, so that the top needs
+  few hold buffers and its registers can return to the partitions' arrival.

@@ -44,3 +44,4 @@ aggregator,placement repair (early partition views),-1.6,,,,,,,cdf0121,aggregato
 aggregator,tree and repair (LVT top tree),-522.9,-2682.5,-45.2,,,,58785,5c1846b,aggregator_clock_tree.rst
 aggregator,tree and repair (SLVT top tree),1.7,0.0,-5.4,,,,49623,cdf0121,aggregator_clock_tree.rst
 aggregator,tree and repair (top registers 80 ps after the partitions'),2.9,0.0,-5.4,,,,44944,cdf0121,aggregator_clock_tree.rst
+aggregator,global route after the tree (stopped in overflow rounds; probe with two rounds a pass),,,,621275,,,44944,6606445,aggregator_clock_tree.rst

@@ -19,10 +19,12 @@ routed merge is `runs/merge_routed.png` and the placed top
 violation, filled, extracted and streamed to GDS, and `signoff run` has run on
 each in every mode and corner: DRC, LVS, equivalence, gate-level simulation,
 antenna, grid and the rest pass, and each is left open on timing and a few
-electrical items (below). The top is placed, its clock tree built and
-repaired, and its global route was still clearing overflow when this
-revision was written, so the top has no routed database, GDS or sign-off run
-yet. The RTL is frozen at commit 3ee0b2c (`runs/rtl_freeze.rst`). Every open
+electrical items (below). The top is placed and its clock tree built and
+repaired, but its global route does not clear: with the partitions' abstracts
+blocking every layer up to M6, the buses that the top broadcasts along the
+12 um middle channel overflow over the partitions. The top therefore has no
+routed database, GDS or sign-off run yet
+(`runs/aggregator_clock_tree.rst`). The RTL is frozen at commit 3ee0b2c (`runs/rtl_freeze.rst`). Every open
 item stands in `signoff/pending`.
 
 Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
@@ -66,9 +68,9 @@ views, and every sign-off check of the partitions except those listed below.
 Open: the partitions' timing (hold at input registers on late leaves, a
 setup miss at one output and at the merge's slot clock gates), the
 normalizer's clock-pin slew, port-register skew and IR drop, buffers at the
-partitions' ports, the top's routing and everything after it (GDS, sign-off,
-flat timing, flat skew), the top's insertion and skew targets, and the ECO
-revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
+partitions' ports, the top's routing (the partitions' signals have to leave
+M6 to the top) and everything after it (GDS, sign-off, flat timing, flat
+skew), the top's insertion and skew targets, and the ECO revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
 give the causes and the next steps.
 
 ## Using it
