@@ -153,18 +153,28 @@ the top broadcasts to every normalizer along the middle channel::
     net6769: u_normalizer_2/cfg_relock_limit[2]@(336,53) u_normalizer_1/cfg_relock_limit[2]@(207,53) u_normalizer_0/cfg_relock_limit[2]@(77,53)
     net7066: u_normalizer_3/sync_master_time[54]@(410,53) u_normalizer_2/sync_master_time[54]@(280,53) u_normalizer_1/sync_master_time[54]@(151,53)
 
-Each such bit runs east and west along the whole 12 um channel, and the
-channel cannot hold them all with the leaf buses and the top's own logic. The
-first build's global route had converged only because its abstracts left M2
-to M6 open over the partitions, where real partition wires lie. The top was
-therefore not routed in detail, and it has no GDS or sign-off run.
+Each such bit runs east and west along the whole 12 um channel. The wider
+buses are the top's own: the register file takes the whole 1,825-bit snapshot
+into one read multiplexer at the east end, from 1,831 copy flops that lie
+from x 54 to 413 um in both channels, and the configuration banks hold about
+760 bits each. The top's global routes come to 930,000 um, more than twice
+the normalizer's. Near the register file every snapshot bit has to pass a
+cross-section of the two channels that holds about 1,100 horizontal tracks.
+
+A second probe took the M6 blockage off the partitions' masters and blocked
+only their M6 strap pairs, as if the partitions left M6 to the top. Its
+overflow was 618,963, less than 1% better, so the partitions' layers are not
+what limits the top. The first build's route had converged on abstracts that
+left M2 to M6 open over the partitions.
+
+The top was therefore not routed in detail, and it has no GDS or sign-off
+run.
 
 Next steps for the top
 ----------------------
 
-- Give the top horizontal tracks over the partitions: route the partitions'
-  signals on M2 to M5, and write their abstracts with M6 blocked only by the
-  straps, so that the broadcast buses can run east and west over the
-  normalizer row on M6.
+- Split the register file's read multiplexer by port group, placed with its
+  counters and snapshot copies, so that 32 bits a group reach the register
+  file. This is an RTL change, and the RTL freeze waits for it.
 - Keep the capture ports' hold inside the normalizers, so that the top needs
   few hold buffers and its registers can return to the partitions' arrival.

@@ -1,16 +1,19 @@
-RTL freeze
-==========
+RTL freeze review
+=================
 
-The RTL is frozen at commit 3ee0b2c. Every file under ``rtl/`` is as that
-commit left it, and every routed database of the first full pass was built
-from it. Changes after this point go in as ECO patches in ``eco/``, applied by
-make to a copy, so that the frozen design rebuilds as it is.
+The RTL is not frozen yet. The partitions' first pass calls for no RTL change,
+but the top's global route does: the register file gathers a 1,825-bit
+snapshot into one read multiplexer, and the configuration banks carry about
+760 bits each, across both 12 um channels. Those buses are the bulk of the
+top's 930,000 um of global routes, and they do not fit (see
+``runs/aggregator_clock_tree.rst``). The read path has to be distributed along
+the channels before the RTL can freeze. The last change to ``rtl/`` is
+commit 3ee0b2c, and every routed database of this pass was built from it.
 
-RTL changes that the runs called for
-------------------------------------
+RTL changes that the runs call for
+----------------------------------
 
-The first pass was read for misses whose cause is in the RTL. None was changed,
-for these reasons:
+The first pass was read for misses whose cause is in the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +38,13 @@ for these reasons:
      - the output register's QN drives the pin through an INVx1 across the
        partition
      - drive strength, a layout fix
+   * - top global route, 621,275 overflow; ``u_register_file`` takes
+       ``snapshot[1824:0]`` from ``u_snapshot_copy``, whose 1,831 flops lie
+       from x 54 to 413 um in both channels
+     - every snapshot bit runs to the register file's read multiplexer at the
+       east end, where the two channels hold about 1,100 horizontal tracks
+     - called for: the read multiplexer split by port group and placed with
+       its counters, so that 32 bits a group reach the register file
 
 Coverage
 --------
@@ -58,14 +68,15 @@ Line and branch coverage of each level's testbench runs, from ``signoff run
      - 100% (46 of 46)
      - 100% (21 of 21)
 
-Coverage now runs in CI with the lock, design, bench and mutants checks of
-every level.
+Coverage runs in CI with the lock, design, bench and mutants checks of every
+level.
 
 Die outline
 -----------
 
 The utilization targets give these outlines, which the routed partitions
-hold at 50% each (``report_design_area`` on the routed databases):
+hold at 50% each (``report_design_area`` on the routed databases). They are
+stated for the freeze and do not change with the read path:
 
 .. list-table::
    :header-rows: 1

@@ -20,12 +20,14 @@ violation, filled, extracted and streamed to GDS, and `signoff run` has run on
 each in every mode and corner: DRC, LVS, equivalence, gate-level simulation,
 antenna, grid and the rest pass, and each is left open on timing and a few
 electrical items (below). The top is placed and its clock tree built and
-repaired, but its global route does not clear: with the partitions' abstracts
-blocking every layer up to M6, the buses that the top broadcasts along the
-12 um middle channel overflow over the partitions. The top therefore has no
+repaired, but its global route does not clear: the 1,825-bit snapshot that
+the register file gathers into one read multiplexer, and the configuration
+buses broadcast to the normalizers, do not fit the 12 um channels. The top
+therefore has no
 routed database, GDS or sign-off run yet
-(`runs/aggregator_clock_tree.rst`). The RTL is frozen at commit 3ee0b2c (`runs/rtl_freeze.rst`). Every open
-item stands in `signoff/pending`.
+(`runs/aggregator_clock_tree.rst`). The RTL is not frozen: the top's route
+calls for a change in the register file's read path first
+(`runs/rtl_freeze_review.rst`). Every open item stands in `signoff/pending`.
 
 Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
 them. The partitions' figures are from the sign-off runs of commit 6fd1b61's
@@ -61,16 +63,16 @@ The die grew with them to 512.352 x 234.09 um.
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
 leaf protocol and the merge node (`make model`, no error), the RTL of every
-level (frozen), the top-level testbench with its reference model, coverage in
+level, the top-level testbench with its reference model, coverage in
 CI, the constraints of every level and mode, the partitions' flow to GDS and
 views, and every sign-off check of the partitions except those listed below.
 
 Open: the partitions' timing (hold at input registers on late leaves, a
 setup miss at one output and at the merge's slot clock gates), the
 normalizer's clock-pin slew, port-register skew and IR drop, buffers at the
-partitions' ports, the top's routing (the partitions' signals have to leave
-M6 to the top) and everything after it (GDS, sign-off, flat timing, flat
-skew), the top's insertion and skew targets, and the ECO revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
+partitions' ports, the top's routing (its read path has to be split first)
+and everything after it (GDS, sign-off, flat timing, flat skew), the RTL
+freeze, the top's insertion and skew targets, and the ECO revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
 give the causes and the next steps.
 
 ## Using it
