@@ -153,19 +153,39 @@ the top broadcasts to every normalizer along the middle channel::
     net6769: u_normalizer_2/cfg_relock_limit[2]@(336,53) u_normalizer_1/cfg_relock_limit[2]@(207,53) u_normalizer_0/cfg_relock_limit[2]@(77,53)
     net7066: u_normalizer_3/sync_master_time[54]@(410,53) u_normalizer_2/sync_master_time[54]@(280,53) u_normalizer_1/sync_master_time[54]@(151,53)
 
-Each such bit runs east and west along the whole 12 um channel. The wider
-buses are the top's own: the register file takes the whole 1,825-bit snapshot
-into one read multiplexer at the east end, from 1,831 copy flops that lie
-from x 54 to 413 um in both channels, and the configuration banks hold about
-760 bits each. The top's global routes come to 930,000 um, more than twice
-the normalizer's. Near the register file every snapshot bit has to pass a
-cross-section of the two channels that holds about 1,100 horizontal tracks.
+Each such bit runs east and west along the whole 12 um channel. Summed by the
+cell that drives them, the half-perimeter lengths of the top's nets
+(555,000 um in all, against 930,000 um of global routes) come out as:
 
-A second probe took the M6 blockage off the partitions' masters and blocked
-only their M6 strap pairs, as if the partitions left M6 to the top. Its
-overflow was 618,963, less than 1% better, so the partitions' layers are not
-what limits the top. The first build's route had converged on abstracts that
-left M2 to M6 open over the partitions.
+.. list-table::
+   :header-rows: 1
+
+   * - Nets driven by
+     - Half-perimeter (um)
+   * - repeaters that placement repair put on long nets, nearly all on the
+       sync and configuration buses to the normalizers
+     - 263,760
+   * - the top's synthesized logic (counters, read multiplexer, configuration)
+     - 103,551
+   * - the partitions' outputs
+     - 39,459
+   * - hold buffers
+     - 21,903
+   * - scan-enable and other slew buffers
+     - 21,010
+   * - the snapshot copy flops
+     - 20,289
+
+The sync bus (133 bits) and the configuration that every normalizer takes
+(about 300 bits) each run some 300 um along the middle channel, with the
+per-port allowances and the status and event buses beside them, and the
+channel holds about 560 horizontal tracks.
+
+A second probe took the M6 blockage off the partitions' masters in the
+database and blocked only their M6 strap pairs, as if the partitions left M6
+to the top. Its overflow was 618,963, less than 1% better; whether the router
+took up the freed M6 was not checked. The first build's route had converged on
+abstracts that left M2 to M6 open over the partitions.
 
 The top was therefore not routed in detail, and it has no GDS or sign-off
 run.
@@ -173,8 +193,11 @@ run.
 Next steps for the top
 ----------------------
 
-- Split the register file's read multiplexer by port group, placed with its
-  counters and snapshot copies, so that 32 bits a group reach the register
-  file. This is an RTL change, and the RTL freeze waits for it.
+- Find horizontal room for the broadcast buses: M6 over the partitions (with
+  the partitions' signals kept to M5 and the probe repeated until the router
+  is seen to use it), or a distribution that crosses the channel with fewer
+  wires, such as one configuration bus loaded into each normalizer in turn.
+  The second is an RTL change to the normalizer's ports, and the RTL freeze
+  waits for this choice.
 - Keep the capture ports' hold inside the normalizers, so that the top needs
   few hold buffers and its registers can return to the partitions' arrival.

@@ -2,13 +2,13 @@ RTL freeze review
 =================
 
 The RTL is not frozen yet. The partitions' first pass calls for no RTL change,
-but the top's global route does: the register file gathers a 1,825-bit
-snapshot into one read multiplexer, and the configuration banks carry about
-760 bits each, across both 12 um channels. Those buses are the bulk of the
-top's 930,000 um of global routes, and they do not fit (see
-``runs/aggregator_clock_tree.rst``). The read path has to be distributed along
-the channels before the RTL can freeze. The last change to ``rtl/`` is
-commit 3ee0b2c, and every routed database of this pass was built from it.
+but the top's global route does not clear. Its routes are led by the sync and
+configuration buses that the top broadcasts to all four normalizers along the
+12 um middle channel (see ``runs/aggregator_clock_tree.rst``). If the top
+cannot be given horizontal room over the partitions, the configuration has to
+reach the normalizers over fewer wires, which changes the normalizer's ports.
+The freeze waits for that choice. The last change to ``rtl/`` is commit
+3ee0b2c, and every routed database of this pass was built from it.
 
 RTL changes that the runs call for
 ----------------------------------
@@ -38,13 +38,13 @@ The first pass was read for misses whose cause is in the RTL:
      - the output register's QN drives the pin through an INVx1 across the
        partition
      - drive strength, a layout fix
-   * - top global route, 621,275 overflow; ``u_register_file`` takes
-       ``snapshot[1824:0]`` from ``u_snapshot_copy``, whose 1,831 flops lie
-       from x 54 to 413 um in both channels
-     - every snapshot bit runs to the register file's read multiplexer at the
-       east end, where the two channels hold about 1,100 horizontal tracks
-     - called for: the read multiplexer split by port group and placed with
-       its counters, so that 32 bits a group reach the register file
+   * - top global route, 621,275 overflow, led by nets such as
+       ``u_normalizer_2/cfg_relock_limit[2]`` and
+       ``u_normalizer_3/sync_master_time[54]``
+     - the sync bus and the shared configuration run about 300 um each along
+       a channel of about 560 horizontal tracks
+     - open: either horizontal room over the partitions or a narrower
+       configuration path to the normalizers, which is an RTL change
 
 Coverage
 --------
@@ -76,7 +76,7 @@ Die outline
 
 The utilization targets give these outlines, which the routed partitions
 hold at 50% each (``report_design_area`` on the routed databases). They are
-stated for the freeze and do not change with the read path:
+stated for the freeze and do not change with the configuration path:
 
 .. list-table::
    :header-rows: 1
