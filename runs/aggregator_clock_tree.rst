@@ -183,8 +183,11 @@ channel holds about 560 horizontal tracks.
 
 A second probe took the M6 blockage off the partitions' masters in the
 database and blocked only their M6 strap pairs, as if the partitions left M6
-to the top. Its overflow was 618,963, less than 1% better; whether the router
-took up the freed M6 was not checked. The first build's route had converged on
+to the top. Its overflow was 618,963, less than 1% better, and the horizontal
+overflow that its report places over the normalizer row fell only from 44,969
+to 43,366. With some 1,800 free M6 tracks over that row, the router most
+likely did not take up the freed layer from an edited master, so the probe
+has to be repeated on abstracts written that way. The first build's route had converged on
 abstracts that left M2 to M6 open over the partitions.
 
 The top was therefore not routed in detail, and it has no GDS or sign-off
