@@ -186,8 +186,22 @@ database and blocked only their M6 strap pairs, as if the partitions left M6
 to the top. Its overflow was 618,963, less than 1% better, and the horizontal
 overflow that its report places over the normalizer row fell only from 44,969
 to 43,366. With some 1,800 free M6 tracks over that row, the router most
-likely did not take up the freed layer from an edited master, so the probe
-has to be repeated on abstracts written that way. The first build's route had converged on
+likely did not take up the freed layer from an edited master.
+
+A third probe therefore rebuilt the top from its floorplan (the same netlist,
+44,944 cells after repair) on abstracts written from the routed partitions
+with M1 to M5 blocked whole and M6 blocked only by its real shapes (straps and
+the partitions' own M6 wires). The router then used M6 over the partitions,
+and the overflow fell by a fifth, not more::
+
+    M6              806752        312860           38.78%            37 /  2 / 163983
+    M7             1211774        228392           18.85%             3 / 10 / 106742
+    Total          4235430       1415311           33.42%            109 / 45 / 502232
+
+The overflow sits in two bands: 83,000 of it from 50 to 80 um up, over the
+normalizers' southern edges just above the middle channel where their pins
+are, and 42,600 from 10 to 40 um, over the merge. The demand, 1.4 million
+units for 937,000 um of routes, is the same in all three probes. The first build's route had converged on
 abstracts that left M2 to M6 open over the partitions.
 
 The top was therefore not routed in detail, and it has no GDS or sign-off
@@ -196,11 +210,10 @@ run.
 Next steps for the top
 ----------------------
 
-- Find horizontal room for the broadcast buses: M6 over the partitions (with
-  the partitions' signals kept to M5 and the probe repeated until the router
-  is seen to use it), or a distribution that crosses the channel with fewer
-  wires, such as one configuration bus loaded into each normalizer in turn.
-  The second is an RTL change to the normalizer's ports, and the RTL freeze
-  waits for this choice.
+- Cut the wires that the top routes along its channels. M6 over the
+  partitions gives a fifth, so the broadcast buses have to cross the channel
+  with fewer wires, for example one configuration bus loaded into each
+  normalizer in turn. That is an RTL change to the normalizer's ports, and the
+  RTL freeze waits for it.
 - Keep the capture ports' hold inside the normalizers, so that the top needs
   few hold buffers and its registers can return to the partitions' arrival.

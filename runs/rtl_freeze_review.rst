@@ -4,10 +4,10 @@ RTL freeze review
 The RTL is not frozen yet. The partitions' first pass calls for no RTL change,
 but the top's global route does not clear. Its routes are led by the sync and
 configuration buses that the top broadcasts to all four normalizers along the
-12 um middle channel (see ``runs/aggregator_clock_tree.rst``). If the top
-cannot be given horizontal room over the partitions, the configuration has to
-reach the normalizers over fewer wires, which changes the normalizer's ports.
-The freeze waits for that choice. The last change to ``rtl/`` is commit
+12 um middle channel (see ``runs/aggregator_clock_tree.rst``). Opening M6
+over the partitions took only a fifth off the overflow in a probe, so the
+configuration has to reach the normalizers over fewer wires, which changes
+the normalizer's ports. The freeze waits for that change. The last change to ``rtl/`` is commit
 3ee0b2c, and every routed database of this pass was built from it.
 
 RTL changes that the runs call for
@@ -43,8 +43,9 @@ The first pass was read for misses whose cause is in the RTL:
        ``u_normalizer_3/sync_master_time[54]``
      - the sync bus and the shared configuration run about 300 um each along
        a channel of about 560 horizontal tracks
-     - open: either horizontal room over the partitions or a narrower
-       configuration path to the normalizers, which is an RTL change
+     - called for: a narrower configuration path to the normalizers, an RTL
+       change to their ports; M6 over the partitions took a fifth off the
+       overflow in a probe
 
 Coverage
 --------

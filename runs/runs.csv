@@ -45,3 +45,4 @@ aggregator,tree and repair (LVT top tree),-522.9,-2682.5,-45.2,,,,58785,5c1846b,
 aggregator,tree and repair (SLVT top tree),1.7,0.0,-5.4,,,,49623,cdf0121,aggregator_clock_tree.rst
 aggregator,tree and repair (top registers 80 ps after the partitions'),2.9,0.0,-5.4,,,,44944,cdf0121,aggregator_clock_tree.rst
 aggregator,global route after the tree (stopped in overflow rounds; probe with two rounds a pass),,,,621275,,,44944,6606445,aggregator_clock_tree.rst
+aggregator,global route probe (M6 open over the partitions),,,,502232,,,44944,53f3324,aggregator_clock_tree.rst

@@ -25,7 +25,7 @@ buses that the top broadcasts to all four normalizers do not fit the 12 um
 middle channel beside the rest of its wiring. The top therefore has no
 routed database, GDS or sign-off run yet
 (`runs/aggregator_clock_tree.rst`). The RTL is not frozen: the top's route
-may call for a narrower configuration path to the normalizers first
+calls for a narrower configuration path to the normalizers first
 (`runs/rtl_freeze_review.rst`). Every open item stands in `signoff/pending`.
 
 Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
@@ -69,8 +69,8 @@ views, and every sign-off check of the partitions except those listed below.
 Open: the partitions' timing (hold at input registers on late leaves, a
 setup miss at one output and at the merge's slot clock gates), the
 normalizer's clock-pin slew, port-register skew and IR drop, buffers at the
-partitions' ports, the top's routing (the broadcast buses need room or
-fewer wires) and everything after it (GDS, sign-off, flat timing, flat skew), the RTL
+partitions' ports, the top's routing (the broadcast buses need fewer
+wires) and everything after it (GDS, sign-off, flat timing, flat skew), the RTL
 freeze, the top's insertion and skew targets, and the ECO revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
 give the causes and the next steps.
 
