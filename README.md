@@ -62,17 +62,19 @@ The die grew with them to 512.352 x 234.09 um.
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
 leaf protocol and the merge node (`make model`, no error), the RTL of every
-level, the top-level testbench with its reference model, coverage in
-CI, the constraints of every level and mode, the partitions' flow to GDS and
-views, and every sign-off check of the partitions except those listed below.
+level as far as the partitions go, the top-level testbench with its reference
+model, coverage in CI, the constraints of every level and mode, the
+partitions' flow to GDS and views, and every sign-off check of the partitions
+except those listed below.
 
 Open: the partitions' timing (hold at input registers on late leaves, a
 setup miss at one output and at the merge's slot clock gates), the
 normalizer's clock-pin slew, port-register skew and IR drop, buffers at the
-partitions' ports, the top's routing (the broadcast buses need fewer
-wires) and everything after it (GDS, sign-off, flat timing, flat skew), the RTL
-freeze, the top's insertion and skew targets, and the ECO revision. `runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst`
-give the causes and the next steps.
+partitions' ports, the top's routing (the broadcast buses need fewer wires)
+and everything after it (GDS, sign-off, flat timing, flat skew), the RTL
+freeze, the top's insertion and skew targets, and the ECO revision.
+`runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst` give the
+causes and the next steps.
 
 ## Using it
 
