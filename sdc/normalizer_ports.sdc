@@ -36,8 +36,7 @@ set_input_delay {*}$outside -max $data_max $sync_in
 set_input_delay {*}$outside -min $input_min $sync_in
 
 # Configuration
-set config_in [get_ports {cfg_valid cfg_clear cfg_kp[*] cfg_ki[*] cfg_local_step[*] cfg_trim_shift[*]
-    cfg_allowance[*] cfg_step_limit[*] cfg_relock_limit[*] cfg_port_enable[*]}]
+set config_in [get_ports {cfg_valid cfg_clear cfg_write cfg_address[*] cfg_data[*]}]
 set_input_delay {*}$outside -max $data_max $config_in
 set_input_delay {*}$outside -min $input_min $config_in
 
@@ -50,11 +49,12 @@ set_input_delay {*}$outside -min $input_min [get_ports {leaf_credit[*]}]
 
 # Events and status
 set status_out [get_ports {event_accepted[*] event_late[*] event_absent[*] event_sync_taken event_sync_dropped
-    status_rate[*] status_offset[*] status_anchor[*] status_locked}]
+    status_data[*] status_locked}]
 set_output_delay {*}$outside -max $data_max $status_out
 set_output_delay {*}$outside -min 0 $status_out
-set_input_delay {*}$outside -max $data_max [get_ports {status_port[*]}]
-set_input_delay {*}$outside -min $input_min [get_ports {status_port[*]}]
+set status_in [get_ports {status_port[*] status_capture status_word[*]}]
+set_input_delay {*}$outside -max $data_max $status_in
+set_input_delay {*}$outside -min $input_min $status_in
 
 # Scan
 set_input_delay {*}$outside -max [expr {$scan_in_pct * $period / 100.0}] [get_ports {scan_en scan_in[*]}]

@@ -94,8 +94,8 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_snapshot_capture.snapshot"]
-reason = "held from the capture until the next request, and copied under the synchronized acknowledge"
+from = ["u_snapshot_capture.snapshot_counters", "u_snapshot_capture.snapshot_status", "u_snapshot_capture.snapshot_locked"]
+reason = "held from the last word's capture until the next request, and copied under the synchronized acknowledge"
 
 # The chip's bumps on M9, a 50 um grid for each rail with VSS 25 um east of VDD. Each bump feeds the strap
 # under its 16 um pad, taken as three points 8 um apart.

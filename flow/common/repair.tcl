@@ -12,6 +12,10 @@ set_flow_dont_use
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# Buffer every port, so that the top drives and loads one small cell at each pin
+buffer_ports -inputs -outputs
+puts "repair: ports buffered"
+
 # Repair slew, capacitance and fanout, then setup
 repair_design
 puts "repair: design repaired, worst slack [format %.1f [sta::worst_slack -max]] ps"

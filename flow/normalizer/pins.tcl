@@ -43,17 +43,17 @@ lset windows 1 [lsearch -all -inline -not -exact [lindex $windows 1] $best]
 
 # Pins shared by all ports, spread evenly over the four windows
 set shared {}
-foreach name {sync_valid sync_port sync_local_time sync_master_time cfg_valid cfg_clear cfg_kp cfg_ki
-    cfg_local_step cfg_trim_shift cfg_step_limit cfg_relock_limit status_port status_rate status_offset
-    status_anchor status_locked event_sync_taken event_sync_dropped scan_en rst_core_n} {
+foreach name {sync_valid sync_port sync_local_time sync_master_time cfg_valid cfg_clear cfg_write cfg_address
+    cfg_data status_port status_capture status_word status_data status_locked event_sync_taken event_sync_dropped
+    scan_en rst_core_n} {
     lappend shared {*}[bits $block $name]
 }
 set share [expr {int(ceil([llength $shared] / 4.0))}]
 
 # Each window takes its port's own pins next to the leaf group, then its share
 foreach port {0 1 2 3} {
-    set names [lrange [bits $block cfg_allowance] [expr {32 * $port}] [expr {32 * $port + 31}]]
-    foreach name {cfg_port_enable event_accepted event_late event_absent scan_in scan_out} {
+    set names {}
+    foreach name {event_accepted event_late event_absent scan_in scan_out} {
         lappend names "$name\[$port\]"
     }
     lappend names {*}[lrange $shared [expr {$port * $share}] [expr {($port + 1) * $share - 1}]]

@@ -137,8 +137,10 @@ module aggregator (
     wire                                 bus_reset_flag;
     wire                                 core_in_reset;
     wire                                 core_configured;
-    wire [PARTITION_WIDTH-1:0]           partition_config;
     wire [LOCAL_WIDTH-1:0]               local_config;
+    wire [3:0]                           cfg_write;
+    wire [3:0]                           cfg_address;
+    wire [31:0]                          cfg_data;
     wire                                 cfg_valid;
     wire                                 cfg_clear;
     wire                                 samples_enabled;
@@ -175,25 +177,19 @@ module aggregator (
         .bus_reset_flag   (bus_reset_flag),
         .send_buffer      (send_buffer),
         .acknowledge      (config_acknowledge),
-        .partition_config (partition_config),
         .local_config     (local_config),
+        .config_write     (cfg_write),
+        .config_address   (cfg_address),
+        .config_data      (cfg_data),
         .config_valid     (cfg_valid),
         .config_clear     (cfg_clear),
         .configured       (core_configured),
         .samples_enabled  (samples_enabled)
     );
 
-    // Configuration fields
-    wire [31:0]  cfg_kp           = partition_config[31:0];
-    wire [31:0]  cfg_ki           = partition_config[63:32];
-    wire [55:0]  cfg_local_step   = partition_config[119:64];
-    wire [4:0]   cfg_trim_shift   = partition_config[124:120];
-    wire [31:0]  cfg_step_limit   = partition_config[156:125];
-    wire [31:0]  cfg_relock_limit = partition_config[188:157];
-    wire [15:0]  cfg_port_enable  = partition_config[204:189];
-    wire [511:0] cfg_allowance    = partition_config[716:205];
-    wire [3:0]   status_port      = local_config[3:0];
-    wire [31:0]  idle_limit       = local_config[35:4];
+    // Top-level settings
+    wire [3:0]  status_port = local_config[3:0];
+    wire [31:0] idle_limit  = local_config[35:4];
 
     // Sync-sample distribution
     wire [3:0]  normalizer_sync_valid;
@@ -226,9 +222,9 @@ module aggregator (
     wire [15:0]   event_absent;
     wire [3:0]    event_sync_taken;
     wire [3:0]    event_sync_dropped;
-    wire [127:0]  status_rate;
-    wire [255:0]  status_offset;
-    wire [255:0]  status_anchor;
+    wire          status_capture;
+    wire [2:0]    status_word;
+    wire [127:0]  status_data;
     wire [3:0]    status_locked;
     wire          merged_valid;
     wire [3:0]    merged_port;
@@ -249,14 +245,9 @@ module aggregator (
         .sync_master_time   (normalizer_master_time),
         .cfg_valid          (cfg_valid),
         .cfg_clear          (cfg_clear),
-        .cfg_kp             (cfg_kp),
-        .cfg_ki             (cfg_ki),
-        .cfg_local_step     (cfg_local_step),
-        .cfg_trim_shift     (cfg_trim_shift),
-        .cfg_allowance      (cfg_allowance[127:0]),
-        .cfg_step_limit     (cfg_step_limit),
-        .cfg_relock_limit   (cfg_relock_limit),
-        .cfg_port_enable    (cfg_port_enable[3:0]),
+        .cfg_write          (cfg_write[0]),
+        .cfg_address        (cfg_address),
+        .cfg_data           (cfg_data),
         .leaf_valid         (leaf_valid[3:0]),
         .leaf_absent        (leaf_absent[3:0]),
         .leaf_key           (leaf_key[255:0]),
@@ -268,9 +259,9 @@ module aggregator (
         .event_sync_taken   (event_sync_taken[0]),
         .event_sync_dropped (event_sync_dropped[0]),
         .status_port        (status_port[1:0]),
-        .status_rate        (status_rate[31:0]),
-        .status_offset      (status_offset[63:0]),
-        .status_anchor      (status_anchor[63:0]),
+        .status_capture     (status_capture),
+        .status_word        (status_word),
+        .status_data        (status_data[31:0]),
         .status_locked      (status_locked[0]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[3:0]),
@@ -291,14 +282,9 @@ module aggregator (
         .sync_master_time   (normalizer_master_time),
         .cfg_valid          (cfg_valid),
         .cfg_clear          (cfg_clear),
-        .cfg_kp             (cfg_kp),
-        .cfg_ki             (cfg_ki),
-        .cfg_local_step     (cfg_local_step),
-        .cfg_trim_shift     (cfg_trim_shift),
-        .cfg_allowance      (cfg_allowance[255:128]),
-        .cfg_step_limit     (cfg_step_limit),
-        .cfg_relock_limit   (cfg_relock_limit),
-        .cfg_port_enable    (cfg_port_enable[7:4]),
+        .cfg_write          (cfg_write[1]),
+        .cfg_address        (cfg_address),
+        .cfg_data           (cfg_data),
         .leaf_valid         (leaf_valid[7:4]),
         .leaf_absent        (leaf_absent[7:4]),
         .leaf_key           (leaf_key[511:256]),
@@ -310,9 +296,9 @@ module aggregator (
         .event_sync_taken   (event_sync_taken[1]),
         .event_sync_dropped (event_sync_dropped[1]),
         .status_port        (status_port[1:0]),
-        .status_rate        (status_rate[63:32]),
-        .status_offset      (status_offset[127:64]),
-        .status_anchor      (status_anchor[127:64]),
+        .status_capture     (status_capture),
+        .status_word        (status_word),
+        .status_data        (status_data[63:32]),
         .status_locked      (status_locked[1]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[7:4]),
@@ -333,14 +319,9 @@ module aggregator (
         .sync_master_time   (normalizer_master_time),
         .cfg_valid          (cfg_valid),
         .cfg_clear          (cfg_clear),
-        .cfg_kp             (cfg_kp),
-        .cfg_ki             (cfg_ki),
-        .cfg_local_step     (cfg_local_step),
-        .cfg_trim_shift     (cfg_trim_shift),
-        .cfg_allowance      (cfg_allowance[383:256]),
-        .cfg_step_limit     (cfg_step_limit),
-        .cfg_relock_limit   (cfg_relock_limit),
-        .cfg_port_enable    (cfg_port_enable[11:8]),
+        .cfg_write          (cfg_write[2]),
+        .cfg_address        (cfg_address),
+        .cfg_data           (cfg_data),
         .leaf_valid         (leaf_valid[11:8]),
         .leaf_absent        (leaf_absent[11:8]),
         .leaf_key           (leaf_key[767:512]),
@@ -352,9 +333,9 @@ module aggregator (
         .event_sync_taken   (event_sync_taken[2]),
         .event_sync_dropped (event_sync_dropped[2]),
         .status_port        (status_port[1:0]),
-        .status_rate        (status_rate[95:64]),
-        .status_offset      (status_offset[191:128]),
-        .status_anchor      (status_anchor[191:128]),
+        .status_capture     (status_capture),
+        .status_word        (status_word),
+        .status_data        (status_data[95:64]),
         .status_locked      (status_locked[2]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[11:8]),
@@ -375,14 +356,9 @@ module aggregator (
         .sync_master_time   (normalizer_master_time),
         .cfg_valid          (cfg_valid),
         .cfg_clear          (cfg_clear),
-        .cfg_kp             (cfg_kp),
-        .cfg_ki             (cfg_ki),
-        .cfg_local_step     (cfg_local_step),
-        .cfg_trim_shift     (cfg_trim_shift),
-        .cfg_allowance      (cfg_allowance[511:384]),
-        .cfg_step_limit     (cfg_step_limit),
-        .cfg_relock_limit   (cfg_relock_limit),
-        .cfg_port_enable    (cfg_port_enable[15:12]),
+        .cfg_write          (cfg_write[3]),
+        .cfg_address        (cfg_address),
+        .cfg_data           (cfg_data),
         .leaf_valid         (leaf_valid[15:12]),
         .leaf_absent        (leaf_absent[15:12]),
         .leaf_key           (leaf_key[1023:768]),
@@ -394,9 +370,9 @@ module aggregator (
         .event_sync_taken   (event_sync_taken[3]),
         .event_sync_dropped (event_sync_dropped[3]),
         .status_port        (status_port[1:0]),
-        .status_rate        (status_rate[127:96]),
-        .status_offset      (status_offset[255:192]),
-        .status_anchor      (status_anchor[255:192]),
+        .status_capture     (status_capture),
+        .status_word        (status_word),
+        .status_data        (status_data[127:96]),
         .status_locked      (status_locked[3]),
         .scan_en            (scan_en),
         .scan_in            (scan_in[15:12]),
@@ -467,11 +443,11 @@ module aggregator (
         .request       (snapshot_request),
         .acknowledge   (snapshot_acknowledge),
         .counters      (counters),
-        .status_select (status_port[3:2]),
-        .status_rate   (status_rate),
-        .status_offset (status_offset),
-        .status_anchor (status_anchor),
-        .status_locked (status_locked),
+        .status_select  (status_port[3:2]),
+        .status_capture (status_capture),
+        .status_word    (status_word),
+        .status_data    (status_data),
+        .status_locked  (status_locked),
         .snapshot      (core_snapshot)
     );
 

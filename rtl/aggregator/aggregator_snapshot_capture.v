@@ -10,12 +10,12 @@ module aggregator_snapshot_capture (
 
     input  wire [1663:0] counters,
     input  wire [1:0]    status_select,
-    input  wire [127:0]  status_rate,
-    input  wire [255:0]  status_offset,
-    input  wire [255:0]  status_anchor,
+    output reg           status_capture,
+    output reg  [2:0]    status_word,
+    input  wire [127:0]  status_data,
     input  wire [3:0]    status_locked,
 
-    output reg  [1824:0] snapshot
+    output wire [1824:0] snapshot
 );
 
     // Handshake
@@ -28,34 +28,75 @@ module aggregator_snapshot_capture (
         .sync_out (request_sync)
     );
 
-    wire take = request_sync & ~acknowledge;
+    // Collect the normalizers' held state
+    // The normalizers hold their state two cycles after the take, in the
+    // cycle that the counters are copied, and each word returns three cycles
+    // after it is asked for. The acknowledge waits for the last word.
+    reg       collecting;
+    reg [2:0] phase;
+
+    wire take   = request_sync & ~acknowledge & ~collecting;
+    wire finish = collecting & (phase == 3'd7);
 
     always @(posedge clk_core) begin
         if (core_reset) begin
             acknowledge <= 1'b0;
+            collecting <= 1'b0;
+            phase <= 3'd0;
+            status_capture <= 1'b0;
         end else begin
-            acknowledge <= request_sync;
+            acknowledge <= request_sync & (acknowledge | finish);
+            status_capture <= take;
+            if (take) begin
+                collecting <= 1'b1;
+                phase <= 3'd0;
+            end else if (finish) begin
+                collecting <= 1'b0;
+            end else if (collecting) begin
+                phase <= phase + 3'd1;
+            end
         end
     end
 
+    always @(posedge clk_core) begin
+        status_word <= phase;
+    end
+
     // Select one normalizer's status
-    wire [31:0] selected_rate   = status_rate[32*status_select +: 32];
-    wire [63:0] selected_offset = status_offset[64*status_select +: 64];
-    wire [63:0] selected_anchor = status_anchor[64*status_select +: 64];
+    wire [31:0] selected_data   = status_data[32*status_select +: 32];
     wire        selected_locked = status_locked[status_select];
 
-    // Snapshot bank
-    wire snapshot_clock;
+    // Counter bank
+    wire counter_clock;
 
     clock_gate u_snapshot_gate (
         .clk         (clk_core),
-        .enable      (take),
+        .enable      (collecting & (phase == 3'd1)),
         .test_enable (scan_en),
-        .gated_clk   (snapshot_clock)
+        .gated_clk   (counter_clock)
     );
 
-    always @(posedge snapshot_clock) begin
-        snapshot <= {selected_locked, selected_anchor, selected_offset, selected_rate, counters};
+    reg [1663:0] snapshot_counters;
+
+    always @(posedge counter_clock) begin
+        snapshot_counters <= counters;
     end
+
+    // Status words, rate first
+    reg [159:0] snapshot_status;
+    reg         snapshot_locked;
+
+    wire [2:0] status_index = phase - 3'd3;
+
+    always @(posedge clk_core) begin
+        if (collecting & (phase == 3'd3)) begin
+            snapshot_locked <= selected_locked;
+        end
+        if (collecting & (phase >= 3'd3)) begin
+            snapshot_status[32*status_index +: 32] <= selected_data;
+        end
+    end
+
+    assign snapshot = {snapshot_locked, snapshot_status, snapshot_counters};
 
 endmodule

@@ -13,14 +13,9 @@ module normalizer (
     input  wire [63:0]  sync_master_time,
     input  wire         cfg_valid,
     input  wire         cfg_clear,
-    input  wire [31:0]  cfg_kp,
-    input  wire [31:0]  cfg_ki,
-    input  wire [55:0]  cfg_local_step,
-    input  wire [4:0]   cfg_trim_shift,
-    input  wire [127:0] cfg_allowance,
-    input  wire [31:0]  cfg_step_limit,
-    input  wire [31:0]  cfg_relock_limit,
-    input  wire [3:0]   cfg_port_enable,
+    input  wire         cfg_write,
+    input  wire [3:0]   cfg_address,
+    input  wire [31:0]  cfg_data,
     output wire [3:0]   leaf_valid,
     output wire [3:0]   leaf_absent,
     output wire [255:0] leaf_key,
@@ -32,9 +27,9 @@ module normalizer (
     output wire         event_sync_taken,
     output wire         event_sync_dropped,
     input  wire [1:0]   status_port,
-    output reg  [31:0]  status_rate,
-    output reg  [63:0]  status_offset,
-    output reg  [63:0]  status_anchor,
+    input  wire         status_capture,
+    input  wire [2:0]   status_word,
+    output reg  [31:0]  status_data,
     output reg          status_locked,
     input  wire         scan_en,
     input  wire [3:0]   scan_in,
@@ -50,8 +45,39 @@ module normalizer (
     );
 
     // Register the configuration inputs
-    reg         cfg_valid_in;
-    reg         cfg_clear_in;
+    reg        cfg_valid_in;
+    reg        cfg_clear_in;
+    reg        cfg_write_in;
+    reg [3:0]  cfg_address_in;
+    reg [31:0] cfg_data_in;
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            cfg_valid_in <= 1'b0;
+            cfg_clear_in <= 1'b0;
+            cfg_write_in <= 1'b0;
+        end else begin
+            cfg_valid_in <= cfg_valid;
+            cfg_clear_in <= cfg_clear;
+            cfg_write_in <= cfg_write;
+        end
+        cfg_address_in <= cfg_address;
+        cfg_data_in <= cfg_data;
+    end
+
+    // Collect the configuration words
+    // The words are staged and applied together at cfg_valid, so the servo
+    // never runs on a half-written configuration.
+    localparam [3:0] WORD_KP           = 4'd0;
+    localparam [3:0] WORD_KI           = 4'd1;
+    localparam [3:0] WORD_STEP_LOW     = 4'd2;
+    localparam [3:0] WORD_STEP_HIGH    = 4'd3;
+    localparam [3:0] WORD_TRIM_SHIFT   = 4'd4;
+    localparam [3:0] WORD_STEP_LIMIT   = 4'd5;
+    localparam [3:0] WORD_RELOCK_LIMIT = 4'd6;
+    localparam [3:0] WORD_PORT_ENABLE  = 4'd7;
+    localparam [3:0] WORD_ALLOWANCE    = 4'd8;
+
     reg [31:0]  cfg_kp_in;
     reg [31:0]  cfg_ki_in;
     reg [55:0]  cfg_local_step_in;
@@ -62,21 +88,23 @@ module normalizer (
     reg [3:0]   cfg_port_enable_in;
 
     always @(posedge clk_core) begin
-        if (rst) begin
-            cfg_valid_in <= 1'b0;
-            cfg_clear_in <= 1'b0;
-        end else begin
-            cfg_valid_in <= cfg_valid;
-            cfg_clear_in <= cfg_clear;
+        if (cfg_write_in) begin
+            case (cfg_address_in)
+                WORD_KP:           cfg_kp_in <= cfg_data_in;
+                WORD_KI:           cfg_ki_in <= cfg_data_in;
+                WORD_STEP_LOW:     cfg_local_step_in[31:0] <= cfg_data_in;
+                WORD_STEP_HIGH:    cfg_local_step_in[55:32] <= cfg_data_in[23:0];
+                WORD_TRIM_SHIFT:   cfg_trim_shift_in <= cfg_data_in[4:0];
+                WORD_STEP_LIMIT:   cfg_step_limit_in <= cfg_data_in;
+                WORD_RELOCK_LIMIT: cfg_relock_limit_in <= cfg_data_in;
+                WORD_PORT_ENABLE:  cfg_port_enable_in <= cfg_data_in[3:0];
+                default: begin
+                    if (cfg_address_in[3:2] == WORD_ALLOWANCE[3:2]) begin
+                        cfg_allowance_in[32*cfg_address_in[1:0] +: 32] <= cfg_data_in;
+                    end
+                end
+            endcase
         end
-        cfg_kp_in <= cfg_kp;
-        cfg_ki_in <= cfg_ki;
-        cfg_local_step_in <= cfg_local_step;
-        cfg_trim_shift_in <= cfg_trim_shift;
-        cfg_allowance_in <= cfg_allowance;
-        cfg_step_limit_in <= cfg_step_limit;
-        cfg_relock_limit_in <= cfg_relock_limit;
-        cfg_port_enable_in <= cfg_port_enable;
     end
 
     // Hold the configuration
@@ -130,15 +158,20 @@ module normalizer (
     reg [63:0] sync_master_in;
     reg [3:0]  leaf_credit_in;
     reg [1:0]  status_port_in;
+    reg        status_capture_in;
+    reg [2:0]  status_word_in;
 
     always @(posedge clk_core) begin
         if (rst) begin
             sync_valid_in <= 1'b0;
             leaf_credit_in <= 4'd0;
+            status_capture_in <= 1'b0;
         end else begin
             sync_valid_in <= sync_valid;
             leaf_credit_in <= leaf_credit;
+            status_capture_in <= status_capture;
         end
+        status_word_in <= status_word;
         sync_port_in <= sync_port;
         sync_local_in <= sync_local_time;
         sync_master_in <= sync_master_time;
@@ -389,18 +422,38 @@ module normalizer (
         end
     endgenerate
 
-    // Read back the selected port
+    // Hold the selected port's servo state for a snapshot
+    reg [31:0] held_rate;
+    reg [63:0] held_offset;
+    reg [63:0] held_anchor;
+
     always @(posedge clk_core) begin
         if (rst) begin
-            status_rate <= 32'd0;
-            status_offset <= 64'd0;
-            status_anchor <= 64'd0;
+            held_rate <= 32'd0;
+            held_offset <= 64'd0;
+            held_anchor <= 64'd0;
             status_locked <= 1'b0;
-        end else begin
-            status_rate <= rate[32*status_port_in +: 32];
-            status_offset <= offset[64*status_port_in +: 64];
-            status_anchor <= anchor[64*status_port_in +: 64];
+        end else if (status_capture_in) begin
+            held_rate <= rate[32*status_port_in +: 32];
+            held_offset <= offset[64*status_port_in +: 64];
+            held_anchor <= anchor[64*status_port_in +: 64];
             status_locked <= locked[status_port_in];
+        end
+    end
+
+    // Read the held state one word at a time
+    always @(posedge clk_core) begin
+        if (rst) begin
+            status_data <= 32'd0;
+        end else begin
+            case (status_word_in)
+                3'd0:    status_data <= held_rate;
+                3'd1:    status_data <= held_offset[31:0];
+                3'd2:    status_data <= held_offset[63:32];
+                3'd3:    status_data <= held_anchor[31:0];
+                3'd4:    status_data <= held_anchor[63:32];
+                default: status_data <= 32'd0;
+            endcase
         end
     end
 
