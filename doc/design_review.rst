@@ -12,8 +12,9 @@ is part of the design, and no requirement was eased.
 Later work found further faults, each with a failing case of its own. The
 Murphi models of the leaf protocol and the merge node found C1 to C4 before
 the merge's RTL was written. The top-level testbench found B1 to B3, and the
-first synthesis and placement found L1 and L2. Each changed the design or its
-floorplan, and each went through the same review.
+first synthesis and placement found L1 and L2, and the top's first global
+route found L3. Each changed the design or its floorplan, and each went
+through the same review.
 
 The review did not cover the node loop and the multiply-add at gate level, the
 SLVT share, the counter widths, split AHB-Lite reads of 64-bit values, the
@@ -283,3 +284,19 @@ does not exist yet, so the findings that rest on them are not yet covered.
        before the check, and timing-driven placement weights critical nets.
      - *Top-level placement* (+2.4 ps, with the read multiplexer as the
        worst path)
+   * - L3. Top-level buses along the middle channel
+     - The top sent the whole 717-bit configuration to every normalizer and
+       took 161 status bits from each, so about 1,500 wires ran east and west
+       in a 12 um channel of about 560 horizontal tracks. The top's global
+       route ended with 621,275 overflow, and opening M6 over the partitions
+       took only a fifth of it away.
+     - serious
+     - The configuration goes to the normalizers as 32-bit words, staged and
+       applied together by ``cfg_valid``, and the status is held on a capture
+       strobe and read back one 32-bit word at a time. The handshakes'
+       acknowledges wait for the words, so the register file's ``CFG_BUSY``
+       and ``SNAPSHOT_BUSY`` keep their meaning.
+     - *Top-level clock tree and global route* (before) and the top's global
+       route after the change; ``registers`` (transfer and snapshot steps),
+       ``core_reset``, ``bus_reset`` and ``both_resets`` (resets in each
+       ``hclk`` cycle of a transfer and of a snapshot)

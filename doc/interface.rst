@@ -419,24 +419,29 @@ them, or the end of either reset, marks the configuration as changed. When it
 is changed and no transfer is in flight, the register file copies the whole
 configuration into a send buffer and starts a transfer by a four-phase
 request and acknowledge handshake. The core domain takes the whole buffer in
-one cycle and applies it to all sixteen ports in the same cycle. A write
+one cycle, sends it to the normalizers as 27 words, and applies it to all
+sixteen ports in the same cycle, 31 ``clk_core`` cycles after taking it. The
+acknowledge waits until the last word has been sent, so ``CFG_BUSY`` clears
+only once the configuration is in use. A write
 during a transfer takes effect in the register at once and is sent by the
 next transfer (``CFG_PENDING``). Writes are never lost or reordered: after the
 last write, the core ends with the last values. A transfer takes at most 12
-``hclk`` cycles plus 6 ``clk_core`` cycles. Applying a configuration equal to
+``hclk`` cycles plus 37 ``clk_core`` cycles. Applying a configuration equal to
 the one in use changes nothing that can be seen.
 
 Snapshot
 ~~~~~~~~
 
 Writing ``CONTROL.SNAPSHOT`` starts a snapshot: the core domain copies every
-counter and the selected port's servo state in one cycle, at most 8
+counter and the selected port's servo state in one cycle, at most 10
 ``clk_core`` cycles after the ``hclk`` edge that ends the write's data phase,
 and the register file copies them into the readable registers.
 ``STATUS.SNAPSHOT_BUSY`` is 1 from the write until the copies are readable. A snapshot request while one is
 busy is ignored. A snapshot started while the core is in reset, or before the
 core holds a configuration, returns the values of that moment (zeros in
-reset). ``STATUS_PORT`` takes effect once its configuration transfer is done.
+reset). ``STATUS_PORT`` and ``IDLE_LIMIT`` take effect when the core takes the
+send buffer, 31 ``clk_core`` cycles before the normalizers apply the rest of
+the same transfer.
 
 Conversion and servo
 --------------------
@@ -581,39 +586,19 @@ to 4n+3 as its local ports 0 to 3.
      - in
      - 64, 64
      - sample times
+   * - ``cfg_write``, ``cfg_address``, ``cfg_data``
+     - in
+     - 1, 4, 32
+     - one configuration word, staged until ``cfg_valid`` (word map below)
    * - ``cfg_valid``
      - in
      - 1
-     - one-cycle strobe: take every ``cfg_*`` input
+     - one-cycle strobe: apply every staged word at once
    * - ``cfg_clear``
      - in
      - 1
      - one-cycle strobe: drop the configuration held. It wins over
        ``cfg_valid`` in the same cycle.
-   * - ``cfg_kp``, ``cfg_ki``
-     - in
-     - 32, 32
-     - gains
-   * - ``cfg_local_step``
-     - in
-     - 56
-     - ``{LOCAL_STEP_INT[23:0], LOCAL_STEP_FRAC}``
-   * - ``cfg_trim_shift``
-     - in
-     - 5
-     - trim shift
-   * - ``cfg_allowance``
-     - in
-     - 128
-     - bits [32j+31:32j]: local port j's allowance
-   * - ``cfg_step_limit``, ``cfg_relock_limit``
-     - in
-     - 32, 32
-     - servo limits
-   * - ``cfg_port_enable``
-     - in
-     - 4
-     - enables of the local ports
    * - ``leaf_valid``, ``leaf_absent``
      - out
      - 4, 4
@@ -637,15 +622,67 @@ to 4n+3 as its local ports 0 to 3.
    * - ``status_port``
      - in
      - 2
-     - local port whose servo state is shown
-   * - ``status_rate``, ``status_offset``, ``status_anchor``, ``status_locked``
+     - local port whose servo state a capture takes
+   * - ``status_capture``
+     - in
+     - 1
+     - one-cycle strobe: hold that port's servo state
+   * - ``status_word``, ``status_data``
+     - in, out
+     - 3, 32
+     - one word of the held state (word map below)
+   * - ``status_locked``
      - out
-     - 32, 64, 64, 1
-     - servo state of that port, at most 3 cycles old
+     - 1
+     - the held lock bit
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
      - scan
+
+A word written with ``cfg_write`` is kept until it is written again, and
+only ``cfg_valid`` applies the staged words, all in the same cycle. The
+strobe must come at least one cycle after the last word. The top writes every
+word before each ``cfg_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_address``
+     - Word
+   * - 0, 1
+     - ``KP``, ``KI``
+   * - 2, 3
+     - ``LOCAL_STEP_FRAC``, then ``LOCAL_STEP_INT[23:0]`` in bits [23:0]
+   * - 4
+     - trim shift in bits [4:0]
+   * - 5, 6
+     - ``STEP_LIMIT``, ``RELOCK_LIMIT``
+   * - 7
+     - enables of the local ports in bits [3:0]
+   * - 8 to 11
+     - allowance of local port 0 to 3
+   * - 12 to 15
+     - ignored
+
+``status_capture`` reaches the input register one cycle after it is driven,
+and the state of the port named by ``status_port`` is held at the end of the
+next cycle. ``status_data`` is a register that shows the held word named by
+``status_word`` two cycles after that word is driven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``status_word``
+     - ``status_data``
+   * - 0
+     - rate
+   * - 1, 2
+     - offset bits [31:0], [63:32]
+   * - 3, 4
+     - anchor bits [31:0], [63:32]
+   * - 5 to 7
+     - 0
 
 merge
 ~~~~~

@@ -310,7 +310,21 @@ takes the buffer into a hold register of the same width. The request and
 acknowledge pass through two-flop synchronizers, and the data is held stable
 while they do. Counters and status cross back as a 1,825-bit snapshot under
 the same kind of handshake, into a second bank of the same width on the
-``hclk`` side. Each domain sees the other's reset through a synchronizer.
+``hclk`` side.
+
+The hold register and the snapshot bank sit at the east end, by the register
+file, and the normalizers are reached over narrow buses. The core sends the
+configuration as 32-bit words: the seven words that every normalizer takes go
+to all four at once, then each normalizer in turn takes its port enables and
+four allowances under its own write strobe, and ``cfg_valid`` then applies
+them. Each normalizer stages the words, so its servo never runs on a
+half-written configuration, and the acknowledge waits for ``cfg_valid``. A
+snapshot sends ``status_capture`` to the normalizers, which hold the selected
+port's servo state two cycles later, in the cycle that the counters are
+copied, and then reads the five words of the selected normalizer one at a
+time. This puts 39 configuration wires and 33 status wires from each
+normalizer in the middle channel, where the first layout had 717 and 161
+(*Design review*, finding L3). Each domain sees the other's reset through a synchronizer.
 After a reset of either domain alone the register file sends the whole
 configuration again, and the core keeps every port absent and not ready until
 it has arrived. An AHB-Lite access never waits on the core domain.

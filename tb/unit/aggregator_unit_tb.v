@@ -62,10 +62,56 @@ module aggregator_unit_tb;
     reg  [15:0]   event_absent = 16'd0;
     reg  [3:0]    event_sync_taken = 4'd0;
     reg  [3:0]    event_sync_dropped = 4'd0;
+
+    // Live servo state of the selected port in each normalizer
     reg  [127:0]  status_rate = 128'd0;
     reg  [255:0]  status_offset = 256'd0;
     reg  [255:0]  status_anchor = 256'd0;
     reg  [3:0]    status_locked = 4'd0;
+
+    // Status readback of the four normalizers
+    // Each partition registers the strobe and the word select at its edge,
+    // holds the live state one edge after the strobe is registered, and
+    // registers the selected word.
+    reg           status_capture_in = 1'b0;
+    reg  [2:0]    status_word_in = 3'd0;
+    reg  [127:0]  held_rate = 128'd0;
+    reg  [255:0]  held_offset = 256'd0;
+    reg  [255:0]  held_anchor = 256'd0;
+    reg  [3:0]    held_locked = 4'd0;
+    reg  [127:0]  status_data = 128'd0;
+
+    always @(posedge clk_core) begin : status_readback
+        integer n;
+
+        if (dut.core_reset === 1'b1) begin
+            status_capture_in <= 1'b0;
+            held_rate <= 128'd0;
+            held_offset <= 256'd0;
+            held_anchor <= 256'd0;
+            held_locked <= 4'd0;
+            status_data <= 128'd0;
+        end else begin
+            status_capture_in <= dut.status_capture;
+            if (status_capture_in) begin
+                held_rate <= status_rate;
+                held_offset <= status_offset;
+                held_anchor <= status_anchor;
+                held_locked <= status_locked;
+            end
+            for (n = 0; n < 4; n = n + 1) begin
+                case (status_word_in)
+                    3'd0:    status_data[32*n +: 32] <= held_rate[32*n +: 32];
+                    3'd1:    status_data[32*n +: 32] <= held_offset[64*n +: 32];
+                    3'd2:    status_data[32*n +: 32] <= held_offset[64*n + 32 +: 32];
+                    3'd3:    status_data[32*n +: 32] <= held_anchor[64*n +: 32];
+                    3'd4:    status_data[32*n +: 32] <= held_anchor[64*n + 32 +: 32];
+                    default: status_data[32*n +: 32] <= 32'd0;
+                endcase
+            end
+        end
+        status_word_in <= dut.status_word;
+    end
 
     initial begin
         force dut.merged_valid = merged_valid;
@@ -77,11 +123,27 @@ module aggregator_unit_tb;
         force dut.event_absent = event_absent;
         force dut.event_sync_taken = event_sync_taken;
         force dut.event_sync_dropped = event_sync_dropped;
-        force dut.status_rate = status_rate;
-        force dut.status_offset = status_offset;
-        force dut.status_anchor = status_anchor;
-        force dut.status_locked = status_locked;
+        force dut.status_data = status_data;
+        force dut.status_locked = held_locked;
     end
+
+    // Configuration held by the normalizers, normalizer 3 first
+    wire [127:0] partition_kp = {dut.u_normalizer_3.gain_proportional, dut.u_normalizer_2.gain_proportional,
+                                 dut.u_normalizer_1.gain_proportional, dut.u_normalizer_0.gain_proportional};
+    wire [127:0] partition_ki = {dut.u_normalizer_3.gain_integral, dut.u_normalizer_2.gain_integral,
+                                 dut.u_normalizer_1.gain_integral, dut.u_normalizer_0.gain_integral};
+    wire [223:0] partition_local_step = {dut.u_normalizer_3.local_step, dut.u_normalizer_2.local_step,
+                                         dut.u_normalizer_1.local_step, dut.u_normalizer_0.local_step};
+    wire [19:0]  partition_trim_shift = {dut.u_normalizer_3.trim_shift, dut.u_normalizer_2.trim_shift,
+                                         dut.u_normalizer_1.trim_shift, dut.u_normalizer_0.trim_shift};
+    wire [127:0] partition_step_limit = {dut.u_normalizer_3.step_limit, dut.u_normalizer_2.step_limit,
+                                         dut.u_normalizer_1.step_limit, dut.u_normalizer_0.step_limit};
+    wire [127:0] partition_relock_limit = {dut.u_normalizer_3.relock_limit, dut.u_normalizer_2.relock_limit,
+                                           dut.u_normalizer_1.relock_limit, dut.u_normalizer_0.relock_limit};
+    wire [15:0]  partition_port_enable = {dut.u_normalizer_3.port_enable, dut.u_normalizer_2.port_enable,
+                                          dut.u_normalizer_1.port_enable, dut.u_normalizer_0.port_enable};
+    wire [511:0] partition_allowance = {dut.u_normalizer_3.allowance, dut.u_normalizer_2.allowance,
+                                        dut.u_normalizer_1.allowance, dut.u_normalizer_0.allowance};
 
     // Register addresses and reset values
     localparam [11:0] ID = 12'h000, CONTROL = 12'h004, STATUS = 12'h008;
@@ -110,7 +172,24 @@ module aggregator_unit_tb;
         end
     endtask
 
-    // Watch the configuration strobes
+    // Follow the configuration words and strobes
+    // Seven shared words go to every normalizer, then words 7 to 11 to each
+    // normalizer in turn, and cfg_valid follows the last word. Only the first
+    // few faults are printed.
+    localparam STREAM_LENGTH = 27;
+    localparam PRINTED_FAULTS = 10;
+
+    reg [31:0]  sent_word [0:47];
+    integer     stream_position = 0;
+    integer     stream_errors = 0;
+    integer     applied_errors = 0;
+    integer     partition_checks = 0;
+    integer     apply_countdown = 0;
+    reg         apply_with_clear = 1'b0;
+    reg         write_before = 1'b0;
+    reg         acknowledge_before = 1'b0;
+    reg [3:0]   expected_write;
+    reg [3:0]   expected_address;
     integer     config_valid_count = 0;
     integer     config_clear_count = 0;
     reg [31:0]  applied_kp = 32'd0;
@@ -120,21 +199,184 @@ module aggregator_unit_tb;
     reg [31:0]  kp_after_clear = 32'd0;
     reg [15:0]  port_enable_after_clear = 16'd0;
 
-    always @(posedge clk_core) begin
+    always @(posedge clk_core) begin : config_stream
+        integer n;
+
+        // Check each word against its place in the stream
+        if (dut.core_reset === 1'b0 && (^dut.cfg_write) === 1'bx) begin
+            stream_errors = stream_errors + 1;
+            if (stream_errors <= PRINTED_FAULTS) begin
+                $display("FAIL cfg_write unknown at %0t", $time);
+            end
+        end
+        if ((|dut.cfg_write) === 1'b1) begin
+            if (dut.cfg_write === 4'b1111 && dut.cfg_address === 4'd0) begin
+                stream_position = 0;
+            end
+            if (stream_position < 7) begin
+                expected_write = 4'b1111;
+                expected_address = stream_position;
+            end else begin
+                expected_write = 4'b0001 << ((stream_position - 7) / 5);
+                expected_address = 7 + (stream_position - 7) % 5;
+            end
+            if (stream_position >= STREAM_LENGTH || dut.cfg_write !== expected_write
+                    || dut.cfg_address !== expected_address || (stream_position != 0 && !write_before)) begin
+                stream_errors = stream_errors + 1;
+                if (stream_errors <= PRINTED_FAULTS) begin
+                    $display("FAIL configuration word %0d: cfg_write %b, address %0d at %0t",
+                             stream_position, dut.cfg_write, dut.cfg_address, $time);
+                end
+            end
+            for (n = 0; n < 4; n = n + 1) begin
+                if (dut.cfg_write[n] === 1'b1) begin
+                    sent_word[12*n + dut.cfg_address] = dut.cfg_data;
+                end
+            end
+            stream_position = stream_position + 1;
+        end
+
+        // Compare the normalizers with the words, two edges after cfg_valid
+        if (dut.core_reset === 1'b1) begin
+            apply_countdown = 0;
+        end
+        if (apply_countdown > 0) begin
+            apply_countdown = apply_countdown - 1;
+            if (apply_countdown == 0) begin
+                for (n = 0; n < 4; n = n + 1) begin
+                    partition_checks = partition_checks + 1;
+                    if (partition_kp[32*n +: 32] !== sent_word[12*n]
+                            || partition_ki[32*n +: 32] !== sent_word[12*n + 1]
+                            || partition_local_step[56*n +: 56] !== {sent_word[12*n + 3][23:0], sent_word[12*n + 2]}
+                            || partition_trim_shift[5*n +: 5] !== sent_word[12*n + 4][4:0]
+                            || partition_step_limit[32*n +: 32] !== sent_word[12*n + 5]
+                            || partition_relock_limit[32*n +: 32] !== sent_word[12*n + 6]
+                            || (!apply_with_clear && partition_port_enable[4*n +: 4] !== sent_word[12*n + 7][3:0])
+                            || partition_allowance[128*n +: 128] !== {sent_word[12*n + 11], sent_word[12*n + 10],
+                                                                      sent_word[12*n + 9], sent_word[12*n + 8]}) begin
+                        applied_errors = applied_errors + 1;
+                        if (applied_errors <= PRINTED_FAULTS) begin
+                            $display("FAIL normalizer %0d does not hold the words sent at %0t", n, $time);
+                        end
+                    end
+                end
+            end
+        end
+
+        // Take the applied values at the strobe
         if (dut.cfg_valid === 1'b1) begin
+            if (stream_position != STREAM_LENGTH || !write_before || dut.cfg_write !== 4'd0) begin
+                stream_errors = stream_errors + 1;
+                if (stream_errors <= PRINTED_FAULTS) begin
+                    $display("FAIL cfg_valid after %0d words at %0t", stream_position, $time);
+                end
+            end
+            stream_position = 0;
             config_valid_count = config_valid_count + 1;
-            applied_kp = dut.cfg_kp;
-            applied_port_enable = dut.cfg_port_enable;
-            applied_allowance_5 = dut.cfg_allowance[191:160];
+            applied_kp = sent_word[0];
+            applied_port_enable = {sent_word[43][3:0], sent_word[31][3:0], sent_word[19][3:0], sent_word[7][3:0]};
+            applied_allowance_5 = sent_word[21];
+            apply_countdown = (dut.core_reset === 1'b1) ? 0 : 2;
+            apply_with_clear = (dut.cfg_clear === 1'b1);
             if (cleared) begin
-                kp_after_clear = dut.cfg_kp;
-                port_enable_after_clear = dut.cfg_port_enable;
+                kp_after_clear = applied_kp;
+                port_enable_after_clear = applied_port_enable;
                 cleared = 1'b0;
             end
         end
         if (dut.cfg_clear === 1'b1) begin
             config_clear_count = config_clear_count + 1;
             cleared = 1'b1;
+        end
+
+        // Acknowledge only with cfg_valid
+        if (dut.config_acknowledge === 1'b1 && !acknowledge_before && dut.cfg_valid !== 1'b1) begin
+            stream_errors = stream_errors + 1;
+            if (stream_errors <= PRINTED_FAULTS) begin
+                $display("FAIL acknowledge without cfg_valid at %0t", $time);
+            end
+        end
+        acknowledge_before = (dut.config_acknowledge === 1'b1);
+        write_before = ((|dut.cfg_write) === 1'b1);
+    end
+
+    // Count the status strobes
+    integer capture_count = 0;
+
+    always @(posedge clk_core) begin
+        if (dut.status_capture === 1'b1) begin
+            capture_count = capture_count + 1;
+        end
+    end
+
+    // Measure the snapshot from the end of the write to the counter copy
+    // Only snapshots that start with the copy idle and the core out of reset
+    // are timed.
+    reg     snapshot_timing = 1'b0;
+    integer snapshot_delay = 0;
+    integer snapshot_delay_longest = 0;
+
+    always @(posedge hclk) begin
+        if (dut.snapshot_write === 1'b1 && dut.u_snapshot_copy.idle === 1'b1 && dut.u_snapshot_copy.wanted === 1'b0) begin
+            snapshot_timing = 1'b1;
+            snapshot_delay = 0;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (dut.core_reset !== 1'b0 || rst_core_n !== 1'b1) begin
+            snapshot_timing = 1'b0;
+        end else if (snapshot_timing) begin
+            snapshot_delay = snapshot_delay + 1;
+            if (dut.u_snapshot_capture.collecting === 1'b1 && dut.u_snapshot_capture.phase === 3'd1) begin
+                snapshot_timing = 1'b0;
+                if (snapshot_delay > snapshot_delay_longest) begin
+                    snapshot_delay_longest = snapshot_delay;
+                end
+            end
+        end
+    end
+
+    // Measure the transfer from the buffer load to cfg_valid
+    reg     transfer_timing = 1'b0;
+    integer transfer_cycles = 0;
+    integer transfer_cycles_longest = 0;
+
+    reg     handshake_timing = 1'b0;
+    integer handshake_cycles = 0;
+    integer handshake_cycles_longest = 0;
+
+    always @(posedge hclk) begin
+        if (hresetn !== 1'b1 || rst_core_n !== 1'b1) begin
+            handshake_timing = 1'b0;
+        end else if (handshake_timing) begin
+            handshake_cycles = handshake_cycles + 1;
+            if (dut.u_config_sender.request === 1'b0 && dut.u_config_sender.releasing === 1'b0) begin
+                handshake_timing = 1'b0;
+                if (handshake_cycles > handshake_cycles_longest) begin
+                    handshake_cycles_longest = handshake_cycles;
+                end
+            end
+        end
+        if (dut.u_config_sender.start === 1'b1) begin
+            transfer_timing = 1'b1;
+            transfer_cycles = 0;
+            handshake_timing = 1'b1;
+            handshake_cycles = 0;
+        end
+    end
+
+    always @(posedge clk_core) begin
+        if (dut.core_reset !== 1'b0 || rst_core_n !== 1'b1 || hresetn !== 1'b1) begin
+            transfer_timing = 1'b0;
+        end else if (transfer_timing) begin
+            transfer_cycles = transfer_cycles + 1;
+            if (dut.cfg_valid === 1'b1) begin
+                transfer_timing = 1'b0;
+                if (transfer_cycles > transfer_cycles_longest) begin
+                    transfer_cycles_longest = transfer_cycles;
+                end
+            end
         end
     end
 
@@ -338,6 +580,22 @@ module aggregator_unit_tb;
         end
     end
 
+    // Live state that follows ACCEPTED[3], so every word shows its cycle
+    reg        follow_accepted = 1'b0;
+    reg [31:0] accepted_running = 32'd0;
+
+    always @(posedge clk_core) begin
+        if (follow_accepted) begin
+            if (event_accepted[3] === 1'b1) begin
+                accepted_running = accepted_running + 32'd1;
+            end
+            status_rate[95:64] <= accepted_running;
+            status_offset[191:128] <= {~accepted_running, accepted_running};
+            status_anchor[191:128] <= {accepted_running + 32'd7, accepted_running ^ 32'h5a5a_5a5a};
+            status_locked[2] <= accepted_running[0];
+        end
+    end
+
     initial begin
         sample_seen = 1'b0;
 
@@ -363,8 +621,8 @@ module aggregator_unit_tb;
         check("no sample before configuration", sample_seen, 1'b0);
         check("reset configuration sent", config_valid_count, 1);
         check("applied KP", applied_kp, KP_RESET);
-        check("cfg_local_step", dut.cfg_local_step, {24'd69905, 32'h1111_1111});
-        check("cfg_trim_shift", dut.cfg_trim_shift, 5'd20);
+        check("local step held", partition_local_step == {4{24'd69905, 32'h1111_1111}}, 1'b1);
+        check("trim shift held", partition_trim_shift, {4{5'd20}});
         check("idle limit", dut.idle_limit, 32'h4000_0000);
         check("hreadyout", hreadyout, 1'b1);
         check("hresp", hresp, 1'b0);
@@ -435,13 +693,33 @@ module aggregator_unit_tb;
         check("last KP applied", applied_kp, 32'h1000_000B);
         check("port enable applied", applied_port_enable, 16'ha5a5);
         check("allowance[5] applied", applied_allowance_5, 32'h0000_5000);
-        check("cfg_port_enable held", dut.cfg_port_enable, 16'ha5a5);
-        check("cfg_relock_limit held", dut.cfg_relock_limit, 32'h0123_4567);
+        check("port enable held", partition_port_enable, 16'ha5a5);
+        check("relock limit held", partition_relock_limit == {4{32'h0123_4567}}, 1'b1);
+        check("allowance[5] held", partition_allowance[191:160], 32'h0000_5000);
+        check("KP held", partition_kp == {4{32'h1000_000B}}, 1'b1);
+        check("KI held", partition_ki == {4{32'h0000_0200}}, 1'b1);
         for (i = 1; i < 40; i = i + 3) begin
             bus_write_burst(KP, 32'h3000_0000 + 32'h100 * i, i);
             wait_core_ready;
             check("last of a burst applied", applied_kp, 32'h3000_0000 + 32'h101 * i - 1);
         end
+
+        $display("words of each normalizer");
+        for (i = 0; i < 16; i = i + 1) begin
+            if (i != 5) begin
+                bus_write(ALLOWANCE + 4 * i, 32'h0200_0000 + 32'h0001_0101 * i);
+            end
+        end
+        bus_write(PORT_ENABLE, 32'h0000_c639);
+        bus_write(STEP_LIMIT, 32'h0003_0000);
+        wait_core_ready;
+        for (i = 0; i < 16; i = i + 1) begin
+            check("allowance held at its own port", partition_allowance[32*i +: 32],
+                  (i == 5) ? 32'h0000_5000 : 32'h0200_0000 + 32'h0001_0101 * i);
+        end
+        check("enables held at their own ports", partition_port_enable, 16'hc639);
+        check("enables sent", applied_port_enable, 16'hc639);
+        check("step limit held", partition_step_limit == {4{32'h0003_0000}}, 1'b1);
 
         $display("sync distribution");
         sample_seen = 1'b0;
@@ -470,6 +748,8 @@ module aggregator_unit_tb;
         status_anchor[191:128] <= 64'h0011_2233_4455_6677;
         status_locked <= 4'b0100;
         status_rate[31:0] <= 32'h1;
+        status_offset[127:64] <= 64'h0bad_0bad_0bad_0bad;
+        status_anchor[255:192] <= 64'h0bad_1bad_2bad_3bad;
         for (i = 0; i < 5; i = i + 1) begin
             @(negedge clk_core);
             event_accepted <= 16'h0008;
@@ -485,6 +765,7 @@ module aggregator_unit_tb;
         event_sync_taken <= 4'd0;
         event_sync_dropped <= 4'd0;
         idle_core(4);
+        count_before = capture_count;
         bus_write_then_read(CONTROL, 32'd1, data);
         check("control reads 0", data, 32'd0);
         bus_read(STATUS, data);
@@ -502,6 +783,7 @@ module aggregator_unit_tb;
         expect_read("STATUS_ANCHOR_LO", STATUS_ANCHOR_LO, 32'h4455_6677);
         expect_read("STATUS_ANCHOR_HI", STATUS_ANCHOR_HI, 32'h0011_2233);
         expect_read("STATUS_LOCKED", STATUS_LOCKED, 32'd1);
+        check("one status strobe per snapshot", capture_count - count_before, 1);
 
         // Counters hold until the next snapshot
         @(negedge clk_core);
@@ -528,6 +810,27 @@ module aggregator_unit_tb;
         expect_read("ACCEPTED[3] from the first request", ACCEPTED + 12'h00C, 32'd6);
         take_snapshot;
         expect_read("ACCEPTED[3] after the next snapshot", ACCEPTED + 12'h00C, 32'd7);
+
+        // Let normalizer 2's live state change with every accepted record
+        $display("counters and status from one cycle");
+        accepted_running = 32'd7;
+        follow_accepted = 1'b1;
+        @(negedge clk_core);
+        event_accepted <= 16'h0008;
+        idle_core(20);
+        take_snapshot;
+        @(negedge clk_core);
+        event_accepted <= 16'd0;
+        idle_core(2);
+        follow_accepted = 1'b0;
+        bus_read(STATUS_RATE, value);
+        check("records counted during the snapshot", value > 32'd27, 1'b1);
+        expect_read("ACCEPTED[3] from the hold cycle", ACCEPTED + 12'h00C, value);
+        expect_read("STATUS_OFFSET_LO from the hold cycle", STATUS_OFFSET_LO, value);
+        expect_read("STATUS_OFFSET_HI from the hold cycle", STATUS_OFFSET_HI, ~value);
+        expect_read("STATUS_ANCHOR_LO from the hold cycle", STATUS_ANCHOR_LO, value ^ 32'h5a5a_5a5a);
+        expect_read("STATUS_ANCHOR_HI from the hold cycle", STATUS_ANCHOR_HI, value + 32'd7);
+        expect_read("STATUS_LOCKED from the hold cycle", STATUS_LOCKED, {31'd0, value[0]});
 
         $display("output order check");
         emitted_before = emitted_count;
@@ -624,7 +927,7 @@ module aggregator_unit_tb;
         check("idle limit back to reset", dut.idle_limit, 32'h4000_0000);
 
         $display("core reset in each cycle of a transfer");
-        for (offset = 0; offset < 44; offset = offset + 1) begin
+        for (offset = 0; offset < 60; offset = offset + 1) begin
             value = 32'h0700_0000 + offset;
             bus_write(KP, value);
             repeat (offset) @(negedge clk_core);
@@ -637,7 +940,7 @@ module aggregator_unit_tb;
         end
 
         $display("bus reset in each cycle of a transfer");
-        for (offset = 0; offset < 44; offset = offset + 1) begin
+        for (offset = 0; offset < 60; offset = offset + 1) begin
             bus_write(KP, 32'h0900_0000 + offset);
             bus_write(PORT_ENABLE, 32'h0000_00ff);
             repeat (offset) @(negedge clk_core);
@@ -653,7 +956,7 @@ module aggregator_unit_tb;
         end
 
         $display("both resets in each cycle of a transfer");
-        for (offset = 0; offset < 44; offset = offset + 4) begin
+        for (offset = 0; offset < 60; offset = offset + 4) begin
             bus_write(KP, 32'h0b00_0000 + offset);
             repeat (offset) @(negedge clk_core);
             fork
@@ -665,7 +968,7 @@ module aggregator_unit_tb;
         end
 
         $display("resets during a snapshot");
-        for (offset = 0; offset < 30; offset = offset + 3) begin
+        for (offset = 0; offset < 39; offset = offset + 3) begin
             @(negedge clk_core);
             event_late <= 16'h0001;
             @(negedge clk_core);
@@ -688,6 +991,13 @@ module aggregator_unit_tb;
             end
         end
 
+        check("configuration words in stream order", stream_errors, 0);
+        check("normalizers hold the words sent", applied_errors, 0);
+        check("normalizer configuration compared", partition_checks > 100, 1'b1);
+        $display("longest transfer from buffer load to cfg_valid: %0d clk_core cycles", transfer_cycles_longest);
+        $display("longest handshake from buffer load to its end: %0d hclk cycles", handshake_cycles_longest);
+        $display("longest snapshot from the write to the counter copy: %0d clk_core cycles", snapshot_delay_longest);
+        check("snapshot within 8 clk_core cycles of the write", snapshot_delay_longest <= 8, 1'b1);
         $display("%0d checks, %0d failures", checks, failures);
         if (failures == 0) begin
             $display("BENCH PASS");

@@ -7,6 +7,11 @@ module normalizer_unit_tb;
     localparam [63:0] UNIT_STEP_INTEGER = 64'd69905;
     localparam [31:0] UNIT_STEP_FRACTION = 32'h1111_1111;
     localparam [31:0] ALLOWANCE = 32'h0100_0000;
+    localparam [31:0] ALLOWANCE_STEP = 32'h0020_0000;
+
+    // A bound is computed once in six cycles, so two readings at the same
+    // allowance can differ by up to six steps (about 0x6_6666 units).
+    localparam [63:0] BOUND_TOLERANCE = 64'h0008_0000;
     localparam QUEUE = 512;
 
     reg clk_core = 1'b0;
@@ -24,14 +29,9 @@ module normalizer_unit_tb;
     reg  [63:0]  sync_master_time = 64'd0;
     reg          cfg_valid = 1'b0;
     reg          cfg_clear = 1'b0;
-    reg  [31:0]  cfg_kp = 32'd0;
-    reg  [31:0]  cfg_ki = 32'd0;
-    reg  [55:0]  cfg_local_step = {UNIT_STEP_INTEGER[23:0], UNIT_STEP_FRACTION};
-    reg  [4:0]   cfg_trim_shift = 5'd20;
-    reg  [127:0] cfg_allowance = {4{ALLOWANCE}};
-    reg  [31:0]  cfg_step_limit = 32'h0010_0000;
-    reg  [31:0]  cfg_relock_limit = 32'hFFFF_FFFF;
-    reg  [3:0]   cfg_port_enable = 4'b0111;
+    reg          cfg_write = 1'b0;
+    reg  [3:0]   cfg_address = 4'd0;
+    reg  [31:0]  cfg_data = 32'd0;
     wire [3:0]   leaf_valid;
     wire [3:0]   leaf_absent;
     wire [255:0] leaf_key;
@@ -43,9 +43,9 @@ module normalizer_unit_tb;
     wire         event_sync_taken;
     wire         event_sync_dropped;
     reg  [1:0]   status_port = 2'd0;
-    wire [31:0]  status_rate;
-    wire [63:0]  status_offset;
-    wire [63:0]  status_anchor;
+    reg          status_capture = 1'b0;
+    reg  [2:0]   status_word = 3'd0;
+    wire [31:0]  status_data;
     wire         status_locked;
     wire [3:0]   scan_out;
 
@@ -62,14 +62,9 @@ module normalizer_unit_tb;
         .sync_master_time   (sync_master_time),
         .cfg_valid          (cfg_valid),
         .cfg_clear          (cfg_clear),
-        .cfg_kp             (cfg_kp),
-        .cfg_ki             (cfg_ki),
-        .cfg_local_step     (cfg_local_step),
-        .cfg_trim_shift     (cfg_trim_shift),
-        .cfg_allowance      (cfg_allowance),
-        .cfg_step_limit     (cfg_step_limit),
-        .cfg_relock_limit   (cfg_relock_limit),
-        .cfg_port_enable    (cfg_port_enable),
+        .cfg_write          (cfg_write),
+        .cfg_address        (cfg_address),
+        .cfg_data           (cfg_data),
         .leaf_valid         (leaf_valid),
         .leaf_absent        (leaf_absent),
         .leaf_key           (leaf_key),
@@ -81,14 +76,39 @@ module normalizer_unit_tb;
         .event_sync_taken   (event_sync_taken),
         .event_sync_dropped (event_sync_dropped),
         .status_port        (status_port),
-        .status_rate        (status_rate),
-        .status_offset      (status_offset),
-        .status_anchor      (status_anchor),
+        .status_capture     (status_capture),
+        .status_word        (status_word),
+        .status_data        (status_data),
         .status_locked      (status_locked),
         .scan_en            (1'b0),
         .scan_in            (4'd0),
         .scan_out           (scan_out)
     );
+
+    // Configuration that the bench writes, word by word
+    localparam [3:0] WORD_KP = 4'd0;
+    localparam [3:0] WORD_KI = 4'd1;
+    localparam [3:0] WORD_STEP_LOW = 4'd2;
+    localparam [3:0] WORD_STEP_HIGH = 4'd3;
+    localparam [3:0] WORD_TRIM_SHIFT = 4'd4;
+    localparam [3:0] WORD_STEP_LIMIT = 4'd5;
+    localparam [3:0] WORD_RELOCK_LIMIT = 4'd6;
+    localparam [3:0] WORD_PORT_ENABLE = 4'd7;
+    localparam [3:0] WORD_ALLOWANCE = 4'd8;
+
+    reg [31:0]  config_kp = 32'd0;
+    reg [31:0]  config_ki = 32'd0;
+    reg [55:0]  config_local_step = {UNIT_STEP_INTEGER[23:0], UNIT_STEP_FRACTION};
+    reg [4:0]   config_trim_shift = 5'd20;
+    reg [127:0] config_allowance = {4{ALLOWANCE}};
+    reg [31:0]  config_step_limit = 32'h0010_0000;
+    reg [31:0]  config_relock_limit = 32'hFFFF_FFFF;
+    reg [3:0]   config_port_enable = 4'b0111;
+
+    // Servo state of one port as the status words return it
+    reg [31:0] captured_rate = 32'd0;
+    reg [63:0] captured_offset = 64'd0;
+    reg [63:0] captured_anchor = 64'd0;
 
     integer passed = 0;
     integer failed = 0;
@@ -119,6 +139,33 @@ module normalizer_unit_tb;
             difference = $signed(local_time - anchor);
             product = difference * $signed({{96{rate[31]}}, rate});
             convert = local_time + offset + product[103:40];
+        end
+    endfunction
+
+    function near;
+        input [63:0] value;
+        input [63:0] target;
+        reg   [63:0] difference;
+        begin
+            difference = value - target;
+            near = ($signed(difference) < $signed(BOUND_TOLERANCE)) && ($signed(difference) > -$signed(BOUND_TOLERANCE));
+        end
+    endfunction
+
+    function [31:0] state_word;
+        input [2:0]  word;
+        input [31:0] rate;
+        input [63:0] offset;
+        input [63:0] anchor;
+        begin
+            case (word)
+                3'd0:    state_word = rate;
+                3'd1:    state_word = offset[31:0];
+                3'd2:    state_word = offset[63:32];
+                3'd3:    state_word = anchor[31:0];
+                3'd4:    state_word = anchor[63:32];
+                default: state_word = 32'd0;
+            endcase
         end
     endfunction
 
@@ -284,16 +331,44 @@ module normalizer_unit_tb;
         end
     end
 
-    // Read one port's servo state into the model
-    task read_state;
+    // Read one held status word
+    // The word select and the data are both registered, so the word
+    // returns two edges after it is selected.
+    task read_word;
+        input  [2:0]  word;
+        output [31:0] data;
+        begin
+            status_word = word;
+            repeat (2) @(negedge clk_core);
+            data = status_data;
+        end
+    endtask
+
+    // Capture one port's servo state and read its five words
+    task capture_status;
         input [1:0] port;
         begin
             @(negedge clk_core);
             status_port = port;
-            repeat (5) @(negedge clk_core);
-            model_offset[port] = status_offset;
-            model_anchor[port] = status_anchor;
-            model_rate[port] = status_rate;
+            status_capture = 1'b1;
+            @(negedge clk_core);
+            status_capture = 1'b0;
+            read_word(3'd0, captured_rate);
+            read_word(3'd1, captured_offset[31:0]);
+            read_word(3'd2, captured_offset[63:32]);
+            read_word(3'd3, captured_anchor[31:0]);
+            read_word(3'd4, captured_anchor[63:32]);
+        end
+    endtask
+
+    // Read one port's servo state into the model
+    task read_state;
+        input [1:0] port;
+        begin
+            capture_status(port);
+            model_offset[port] = captured_offset;
+            model_anchor[port] = captured_anchor;
+            model_rate[port] = captured_rate;
         end
     endtask
 
@@ -312,13 +387,68 @@ module normalizer_unit_tb;
         end
     endtask
 
-    task configure;
+    // Write one configuration word, one per cycle when called back to back
+    task write_word;
+        input [3:0]  address;
+        input [31:0] data;
         begin
             @(negedge clk_core);
+            cfg_write = 1'b1;
+            cfg_address = address;
+            cfg_data = data;
+        end
+    endtask
+
+    task stop_writing;
+        begin
+            @(negedge clk_core);
+            cfg_write = 1'b0;
+        end
+    endtask
+
+    // Strobe cfg_valid in the cycle after the last word
+    task apply;
+        begin
+            @(negedge clk_core);
+            cfg_write = 1'b0;
             cfg_valid = 1'b1;
             @(negedge clk_core);
             cfg_valid = 1'b0;
             repeat (4) @(negedge clk_core);
+        end
+    endtask
+
+    // Write every word and apply them
+    // The unused high bits are filled to show that they are ignored.
+    task configure;
+        integer word;
+        begin
+            write_word(WORD_KP, config_kp);
+            write_word(WORD_KI, config_ki);
+            write_word(WORD_STEP_LOW, config_local_step[31:0]);
+            write_word(WORD_STEP_HIGH, {8'hA5, config_local_step[55:32]});
+            write_word(WORD_TRIM_SHIFT, {27'h5A5_A5A5, config_trim_shift});
+            write_word(WORD_STEP_LIMIT, config_step_limit);
+            write_word(WORD_RELOCK_LIMIT, config_relock_limit);
+            write_word(WORD_PORT_ENABLE, {28'hA5A_5A5A, config_port_enable});
+            for (word = 0; word < 4; word = word + 1) begin
+                write_word(WORD_ALLOWANCE + word, config_allowance[32*word +: 32]);
+            end
+            apply;
+        end
+    endtask
+
+    // Measure how far each port's bound lies behind its converted local clock
+    reg [63:0] lag [0:3];
+
+    task measure_lag;
+        integer which;
+        begin
+            @(negedge clk_core);
+            for (which = 0; which < 4; which = which + 1) begin
+                lag[which] = convert(local_clock[which][95:32], model_offset[which], model_anchor[which], model_rate[which])
+                           - leaf_key[64*which +: 64];
+            end
         end
     endtask
 
@@ -351,6 +481,10 @@ module normalizer_unit_tb;
     reg [63:0] converted;
     reg [63:0] error;
     reg [63:0] step;
+    reg [31:0] value;
+    reg [63:0] lag_before [0:3];
+    reg [63:0] lag_staged [0:3];
+    integer    word;
     integer    ready_seen;
     integer    before_count;
     integer    latency;
@@ -362,6 +496,23 @@ module normalizer_unit_tb;
             before_offset = model_offset[which];
             before_anchor = model_anchor[which];
             before_rate = model_rate[which];
+        end
+    endtask
+
+    // Serve a sample taken as it is sent, with a given error against the model
+    // The port's previous sample must have been sent the same way, because
+    // a sample of a different age moves the step trim.
+    task serve_fresh;
+        input [1:0]  which;
+        input [63:0] sample_error;
+        begin
+            drain;
+            remember(which);
+            sample_local = local_clock[which][95:32];
+            converted = convert(sample_local, before_offset, before_anchor, before_rate);
+            send_sample(which, sample_local, converted + sample_error);
+            repeat (60) @(negedge clk_core);
+            read_state(which);
         end
     endtask
 
@@ -400,7 +551,8 @@ module normalizer_unit_tb;
         check(ready_seen == 0, "cap_ready low before configuration");
         check(count_taken == 0, "sample ignored before configuration");
         check(leaf_absent == 4'b1111, "every port absent before configuration");
-        check(status_locked == 1'b0 && status_offset == 64'd0, "status reset");
+        capture_status(2'd0);
+        check(status_locked == 1'b0 && captured_offset == 64'd0, "status reset");
         cap_valid = 4'd0;
 
         $display("configuration");
@@ -423,8 +575,8 @@ module normalizer_unit_tb;
         check(count_taken == 3, "three samples taken");
 
         $display("rate from the integral term");
-        cfg_kp = 32'd0;
-        cfg_ki = 32'h4000_0000;
+        config_kp = 32'd0;
+        config_ki = 32'h4000_0000;
         configure;
         check(cap_ready == 4'b1111, "reconfiguration keeps ports ready");
         for (port = 0; port < 3; port = port + 1) begin
@@ -438,6 +590,46 @@ module normalizer_unit_tb;
             check(model_anchor[port] == sample_local, "tracking anchor");
             check(model_offset[port] == converted - sample_local, "tracking offset with KP of zero");
         end
+
+        $display("status words held until the next capture");
+        capture_status(2'd3);
+        check(status_locked == 1'b0 && captured_rate == 32'd0 && captured_offset == 64'd0 && captured_anchor == 64'd0,
+              "disabled port reads zero and unlocked");
+        status_word = 3'd4;
+        repeat (2) @(negedge clk_core);
+        status_port = 2'd0;
+        status_capture = 1'b1;
+        @(negedge clk_core);
+        status_capture = 1'b0;
+        check(status_locked == 1'b0 && status_data == 32'd0, "strobe still in its input register");
+        @(negedge clk_core);
+        check(status_locked == 1'b1 && status_data == 32'd0, "state held one cycle after the strobe is registered");
+        @(negedge clk_core);
+        check(status_data == model_anchor[0][63:32], "held word returned one cycle after the hold");
+        for (word = 0; word < 8; word = word + 1) begin
+            read_word(word, value);
+            check(value == state_word(word, model_rate[0], model_offset[0], model_anchor[0]), "status word returns the held value");
+        end
+
+        // Move the live state and read the held words while it changes
+        remember(0);
+        sample_local = local_clock[0][95:32];
+        converted = convert(sample_local, before_offset, before_anchor, before_rate);
+
+        // Keep the sample as old as the one before it, so the step trim stays put
+        repeat (60) @(negedge clk_core);
+        send_sample(2'd0, sample_local, converted - 64'd400);
+        for (n = 0; n < 6; n = n + 1) begin
+            for (word = 0; word < 5; word = word + 1) begin
+                read_word(word, value);
+                check(value == state_word(word, before_rate, before_offset, before_anchor), "held word kept while the servo runs");
+            end
+        end
+        check(status_locked == 1'b1, "held lock bit kept while the servo runs");
+        read_state(0);
+        check(model_anchor[0] == sample_local, "next capture shows the new anchor");
+        check(model_offset[0] == converted - sample_local, "next capture shows the new offset");
+        check(model_rate[0] == before_rate - 32'd100, "next capture shows the new rate");
 
         $display("conversion of records, port 2 across the wrap, port 3 disabled");
         traffic = 4'b1111;
@@ -463,7 +655,7 @@ module normalizer_unit_tb;
         remember(1);
         sample_local = local_clock[1][95:32];
         sample_master = convert(sample_local, before_offset, before_anchor, before_rate) - 64'h0000_0002_0000_0000;
-        cfg_relock_limit = 32'h0400_0000;
+        config_relock_limit = 32'h0400_0000;
         configure;
         join_window[1] = 1'b1;
         serve(1, sample_local, sample_master);
@@ -474,16 +666,16 @@ module normalizer_unit_tb;
         join_window[1] = 1'b0;
 
         $display("backward step clamp");
-        cfg_kp = 32'h7FFF_FFFF;
-        cfg_ki = 32'd0;
-        cfg_step_limit = 32'h0040_0000;
+        config_kp = 32'h7FFF_FFFF;
+        config_ki = 32'd0;
+        config_step_limit = 32'h0040_0000;
         configure;
         remember(0);
         sample_local = local_clock[0][95:32];
         converted = convert(sample_local, before_offset, before_anchor, before_rate);
         serve(0, sample_local, converted - 64'h0080_0000);
         check(model_offset[0] == converted - 64'h0010_0000 - sample_local, "step clamped to 2^20");
-        cfg_step_limit = 32'd1000;
+        config_step_limit = 32'd1000;
         configure;
         remember(0);
         sample_local = local_clock[0][95:32];
@@ -500,9 +692,9 @@ module normalizer_unit_tb;
         repeat (600) @(negedge clk_core);
 
         $display("rate saturation");
-        cfg_kp = 32'd0;
-        cfg_ki = 32'h7FFF_FFFF;
-        cfg_relock_limit = 32'hFFFF_FFFF;
+        config_kp = 32'd0;
+        config_ki = 32'h7FFF_FFFF;
+        config_relock_limit = 32'hFFFF_FFFF;
         configure;
         for (port = 0; port < 4; port = port + 1) begin
             remember(1);
@@ -521,7 +713,7 @@ module normalizer_unit_tb;
         check(model_rate[1] == 32'h8000_0000, "rate saturates low");
 
         $display("sample replacement and servo latency under load");
-        cfg_ki = 32'd0;
+        config_ki = 32'd0;
         configure;
         flood = 1'b1;
         traffic = 4'b1010;
@@ -532,15 +724,21 @@ module normalizer_unit_tb;
         send_sample(2'd2, local_clock[2][95:32] - 64'd1000, 64'd0);
         sample_local = local_clock[2][95:32];
         send_sample(2'd2, sample_local, convert(sample_local, before_offset, before_anchor, before_rate));
+
+        // Capture in every cycle to follow the live anchor
         status_port = 2'd2;
+        status_word = 3'd3;
+        status_capture = 1'b1;
         latency = 0;
-        while (status_anchor != sample_local && latency < 200) begin
+        while (status_data != sample_local[31:0] && latency < 200) begin
             @(negedge clk_core);
             latency = latency + 1;
         end
+        status_capture = 1'b0;
         $display("sample to status anchor: %0d cycles", latency);
         check(count_dropped == before_count + 1, "replaced sample counted as dropped");
-        check(status_anchor == sample_local, "newer sample served");
+        capture_status(2'd2);
+        check(captured_anchor == sample_local, "newer sample served");
         check(latency <= 80, "replacement served after the sample ahead of it");
         drain;
         read_state(0);
@@ -550,11 +748,14 @@ module normalizer_unit_tb;
         sample_local = local_clock[1][95:32];
         send_sample(2'd1, sample_local, convert(sample_local, model_offset[1], model_anchor[1], model_rate[1]));
         status_port = 2'd1;
+        status_word = 3'd3;
+        status_capture = 1'b1;
         latency = 0;
-        while (status_anchor != sample_local && latency < 200) begin
+        while (status_data != sample_local[31:0] && latency < 200) begin
             @(negedge clk_core);
             latency = latency + 1;
         end
+        status_capture = 1'b0;
         $display("sample alone to status anchor: %0d cycles", latency);
         check(latency <= 42, "sample served within 40 cycles under record load");
         drain;
@@ -581,8 +782,8 @@ module normalizer_unit_tb;
         check(leaf_absent[0] == 1'b0 && earlier(converted, leaf_key[63:0]), "bound moves past the record that raised the estimate");
 
         $display("step trim on a fast port clock");
-        cfg_port_enable = 4'b1111;
-        cfg_trim_shift = 5'd10;
+        config_port_enable = 4'b1111;
+        config_trim_shift = 5'd10;
         configure;
         sample_local = local_clock[3][95:32];
         serve(3, sample_local, sample_local + 64'h0000_0100_0000_0000);
@@ -600,7 +801,81 @@ module normalizer_unit_tb;
         $display("bound advanced %0d units in 1200 cycles, %0d with the trim expected", step, error);
         check(leaf_absent[3] == 1'b0 && step + 64'd60 > error && step < error + 64'd60, "step trimmed by (d << 32) >>> TRIM_SHIFT");
 
+        $display("staged words wait for cfg_valid");
+        drain;
+        for (port = 0; port < 4; port = port + 1) begin
+            read_state(port);
+        end
+        config_kp = 32'h4000_0000;
+        config_ki = 32'h4000_0000;
+        config_relock_limit = 32'h0000_1000;
+        for (port = 0; port < 4; port = port + 1) begin
+            config_allowance[32*port +: 32] = ALLOWANCE - ALLOWANCE_STEP * (port + 1);
+        end
+        write_word(WORD_KP, config_kp);
+        write_word(WORD_KI, config_ki);
+        write_word(WORD_RELOCK_LIMIT, config_relock_limit);
+        for (port = 0; port < 4; port = port + 1) begin
+            write_word(WORD_ALLOWANCE + port, config_allowance[32*port +: 32]);
+        end
+        stop_writing;
+
+        // Serve a sample on the gains in use
+        // The staged RELOCK_LIMIT would relock on this error and the staged
+        // gains would move the rate.
+        serve_fresh(2'd2, 64'h0001_0000);
+        check(model_offset[2] == converted - sample_local && model_rate[2] == before_rate,
+              "servo keeps its parameters while words are staged");
+
+        // Compare the bounds before and after the strobe
+        measure_lag;
+        for (port = 0; port < 4; port = port + 1) begin
+            lag_before[port] = lag[port];
+        end
+        repeat (100) @(negedge clk_core);
+        measure_lag;
+        check(cap_ready == 4'b1111 && leaf_absent == 4'd0, "ports unchanged while words are staged");
+        for (port = 0; port < 4; port = port + 1) begin
+            lag_staged[port] = lag[port];
+            check(near(lag_staged[port], lag_before[port]), "bound keeps the allowance in use while words are staged");
+        end
+        apply;
+        repeat (100) @(negedge clk_core);
+        measure_lag;
+        for (port = 0; port < 4; port = port + 1) begin
+            $display("port %0d bound moved %0d units at cfg_valid", port, lag_staged[port] - lag[port]);
+            check(near(lag_staged[port] - lag[port], ALLOWANCE_STEP * (port + 1)), "allowance word lands on its own port");
+        end
+
+        // Show that the gains and RELOCK_LIMIT came with the allowances
+        join_window[2] = 1'b1;
+        serve_fresh(2'd2, 64'h0001_0000);
+        join_window[2] = 1'b0;
+        check(model_offset[2] == converted + 64'h0001_0000 - sample_local && model_anchor[2] == sample_local,
+              "RELOCK_LIMIT applied with the allowances");
+        serve_fresh(2'd2, -64'd400);
+        check(model_rate[2] == before_rate - 32'd100, "KI applied with the allowances");
+        check(model_offset[2] == converted - 64'd100 - sample_local, "KP applied with the allowances");
+
+        $display("port enable word");
+        measure_lag;
+        for (port = 0; port < 4; port = port + 1) begin
+            lag_before[port] = lag[port];
+        end
+        config_port_enable = 4'b0101;
+        write_word(WORD_PORT_ENABLE, {28'd0, config_port_enable});
+        stop_writing;
+        repeat (30) @(negedge clk_core);
+        check(leaf_absent == 4'd0, "enable word waits for cfg_valid");
+        apply;
+        repeat (30) @(negedge clk_core);
+        check(leaf_absent == 4'b1010, "cfg_valid applies the enable word");
+        measure_lag;
+        check(near(lag[0], lag_before[0]) && near(lag[2], lag_before[2]), "words not written again keep their values");
+
         $display("configuration dropped");
+        capture_status(2'd0);
+        check(status_locked == 1'b1, "port 0 locked before the clear");
         @(negedge clk_core);
         cfg_clear = 1'b1;
         @(negedge clk_core);
@@ -613,9 +888,21 @@ module normalizer_unit_tb;
         send_sample(2'd0, 64'd5, 64'd6);
         repeat (20) @(negedge clk_core);
         check(count_taken == before_count, "sample ignored after a clear");
-        status_port = 2'd0;
-        repeat (4) @(negedge clk_core);
+        check(status_locked == 1'b1, "held lock bit kept until the next capture");
+        capture_status(2'd0);
         check(status_locked == 1'b0, "lock dropped with the configuration");
+
+        $display("clear with cfg_valid");
+        apply;
+        check(cap_ready == 4'b1111, "cfg_valid alone configures again");
+        @(negedge clk_core);
+        cfg_valid = 1'b1;
+        cfg_clear = 1'b1;
+        @(negedge clk_core);
+        cfg_valid = 1'b0;
+        cfg_clear = 1'b0;
+        repeat (4) @(negedge clk_core);
+        check(cap_ready == 4'd0, "clear wins over cfg_valid in the same cycle");
 
         $display("core reset");
         configure;
@@ -629,7 +916,11 @@ module normalizer_unit_tb;
         repeat (20) @(negedge clk_core);
         rst_core_n = 1'b1;
         repeat (10) @(negedge clk_core);
-        check(cap_ready == 4'd0 && status_offset == 64'd0 && leaf_absent == 4'b1111, "state cleared by reset");
+        read_word(3'd1, captured_offset[31:0]);
+        read_word(3'd2, captured_offset[63:32]);
+        check(cap_ready == 4'd0 && captured_offset == 64'd0 && leaf_absent == 4'b1111, "state cleared by reset");
+        capture_status(2'd0);
+        check(status_locked == 1'b0 && captured_offset == 64'd0 && captured_anchor == 64'd0, "live state cleared by reset");
 
         check(bound_errors == 0, "bound and key never fall while a port takes part");
         check(unknown_outputs == 0, "no unknown control output after reset");
