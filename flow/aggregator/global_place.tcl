@@ -16,8 +16,10 @@ global_placement -density $place_density -timing_driven \
 # Supply pins of the placer's own buffers
 global_connect
 
-# Stitch one chain for each clock by location, east along the northern half of its flops and back west along
-# the southern half, so that both ends lie at the west end beside the pins of chains 20 and 21
+# Stitch one chain for each clock by location, east along the flops north of the merge and back west along those
+# south of it, so that both ends lie at the west end beside the pins of chains 20 and 21. A chain that crossed the
+# merge between neighbours put some 850 wires on the few M7 tracks over it.
+set merge_top [[[lindex [instances_of merge] 0] getBBox] yMax]
 foreach {chain clock} $scan_chains {
     set flops {}
     foreach cell [all_registers -clock $clock -cells] {
@@ -29,11 +31,10 @@ foreach {chain clock} $scan_chains {
     if {[llength $flops] == 0} {
         error "no scan flops on $clock"
     }
-    set middle [lindex [lsort -integer -index 1 $flops] [expr {[llength $flops] / 2}] 1]
     set outward {}
     set homeward {}
     foreach entry $flops {
-        if {[lindex $entry 1] >= $middle} {
+        if {[lindex $entry 1] >= $merge_top} {
             lappend outward $entry
         } else {
             lappend homeward $entry
