@@ -86,14 +86,20 @@ module aggregator_snapshot_capture (
     reg [159:0] snapshot_status;
     reg         snapshot_locked;
 
-    wire [2:0] status_index = phase - 3'd3;
-
     always @(posedge clk_core) begin
-        if (collecting & (phase == 3'd3)) begin
-            snapshot_locked <= selected_locked;
-        end
-        if (collecting & (phase >= 3'd3)) begin
-            snapshot_status[32*status_index +: 32] <= selected_data;
+        if (collecting) begin
+            case (phase)
+                3'd3: begin
+                    snapshot_status[31:0] <= selected_data;
+                    snapshot_locked <= selected_locked;
+                end
+                3'd4: snapshot_status[63:32] <= selected_data;
+                3'd5: snapshot_status[95:64] <= selected_data;
+                3'd6: snapshot_status[127:96] <= selected_data;
+                3'd7: snapshot_status[159:128] <= selected_data;
+                default: begin
+                end
+            endcase
         end
     end
 

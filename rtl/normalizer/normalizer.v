@@ -76,7 +76,10 @@ module normalizer (
     localparam [3:0] WORD_STEP_LIMIT   = 4'd5;
     localparam [3:0] WORD_RELOCK_LIMIT = 4'd6;
     localparam [3:0] WORD_PORT_ENABLE  = 4'd7;
-    localparam [3:0] WORD_ALLOWANCE    = 4'd8;
+    localparam [3:0] WORD_ALLOWANCE_0  = 4'd8;
+    localparam [3:0] WORD_ALLOWANCE_1  = 4'd9;
+    localparam [3:0] WORD_ALLOWANCE_2  = 4'd10;
+    localparam [3:0] WORD_ALLOWANCE_3  = 4'd11;
 
     reg [31:0]  cfg_kp_in;
     reg [31:0]  cfg_ki_in;
@@ -98,10 +101,11 @@ module normalizer (
                 WORD_STEP_LIMIT:   cfg_step_limit_in <= cfg_data_in;
                 WORD_RELOCK_LIMIT: cfg_relock_limit_in <= cfg_data_in;
                 WORD_PORT_ENABLE:  cfg_port_enable_in <= cfg_data_in[3:0];
+                WORD_ALLOWANCE_0:  cfg_allowance_in[31:0] <= cfg_data_in;
+                WORD_ALLOWANCE_1:  cfg_allowance_in[63:32] <= cfg_data_in;
+                WORD_ALLOWANCE_2:  cfg_allowance_in[95:64] <= cfg_data_in;
+                WORD_ALLOWANCE_3:  cfg_allowance_in[127:96] <= cfg_data_in;
                 default: begin
-                    if (cfg_address_in[3:2] == WORD_ALLOWANCE[3:2]) begin
-                        cfg_allowance_in[32*cfg_address_in[1:0] +: 32] <= cfg_data_in;
-                    end
                 end
             endcase
         end
