@@ -17,9 +17,10 @@ set_propagated_clock [all_clocks]
 # Keep a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 pin_access
-# Stop after a bounded number of rounds on overflow, and leave what remains to the detailed router: the
-# router otherwise spends an hour in its extra rounds on the channels' last few edges
-global_route -congestion_report_file $build/reports/congestion_cts.rpt -allow_congestion -congestion_iterations 15 -verbose
+# Route with CUGR, whose layer assignment is three-dimensional. FastRoute put the wires that cross the merge on
+# M3, which the merge blocks, and left M7 over it unused: even 202 such nets alone, on an otherwise empty top, kept
+# 520 overflow on M3 and none on M7. Its extra rounds then disabled one clock rule after another, for hours.
+global_route -use_cugr -allow_congestion -verbose
 puts "aggregator: global route done"
 
 # Time on the global routes, with the budgets read again from the routed tree

@@ -1,0 +1,94 @@
+Top-level route: the channel buses
+==================================
+
+The top's global route after the tree had not cleared its overflow
+(``runs/aggregator_clock_tree.rst``, 621,275 after a probe's last round).
+These runs found which nets fill the channels, narrowed the two widest buses
+in the RTL, and restitched the top's scan chains so that they cross the merge
+only once.
+
+Which nets overflowed
+---------------------
+
+The congestion report of the probe on the old netlist lists 131,404 units of
+overflow by net. Each net was traced back through its repeaters to the cell
+that drives it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driven by
+     - Overflow
+   * - configuration hold register and its copies (``partition_config``,
+       ``allowance``, send buffer, gates)
+     - about 37,000
+   * - the normalizers' status outputs (``status_offset``,
+       ``status_anchor``, ``status_rate``)
+     - about 27,000
+   * - the sync distribution (``normalizer_master_time``,
+       ``normalizer_local_time``)
+     - about 9,500
+   * - snapshot copies and capture
+     - about 4,100
+   * - AHB-Lite inputs (``hwdata``, ``haddr``)
+     - about 3,200
+
+The whole configuration (717 bits) went to every normalizer, and each
+normalizer's 161 status bits came back to the snapshot bank at the east end.
+Both ran east and west along the 12 um middle channel beside the sync bus.
+
+RTL change
+----------
+
+Commits 61180ff and the fix that followed (constant selects, so that
+Yosys's netlist for sign-off's mutants has no ``$bwmux``) changed the
+normalizer's ports (*Design review*, finding L3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Before
+     - After
+   * - configuration, per normalizer
+     - 321 wires of a 717-bit broadcast
+     - 39 (32-bit word, 4-bit address, write strobe, apply, clear)
+   * - status, per normalizer
+     - 161
+     - 33 (32-bit word, lock bit)
+
+The top bench passes all 14 items, and sign-off's mutants pass on the new
+normalizer. The hold register and the snapshot bank stay at the east end, so
+the crossings between the clocks keep their structure.
+
+Global route after the change
+-----------------------------
+
+A probe of two rounds on the new placement (before the tree) gave::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              553065        133278           24.10%             5 /  1 / 664
+    M3              681197        205710           30.20%             3 /  5 / 71786
+    M4              547798        171139           31.24%             3 /  1 / 233
+    M5              513878         69759           13.58%             2 /  5 / 8279
+    M6              372271         83838           22.52%             4 /  0 / 182
+    M7              330708          2747            0.83%             0 /  2 / 114
+    Total          2998917        666471           22.22%            17 / 14 / 81258
+
+Demand fell from 1.41 million to 0.67 million units and the route length from
+937,000 um to 455,000 um. The horizontal layers no longer overflow. What
+remained was vertical, on M3 and M5 over the merge (between 10 and 40 um up),
+where only M7 is free. A probe of 15 rounds after the tree still ended with
+88,288, 76,017 of it on M3, with M7 at 1.9% of its tracks.
+
+Of the 1,618 nets that cross the merge after the tree, 854 were driven by
+scan flops. The chains had been split at the median height of their flops,
+which fell inside the middle channel, so neighbours in a chain sat on both
+sides of the merge::
+
+    pin u_event_counters.g_single[49].count[19]/SI    373.950   0.810
+    pin u_config_receiver.local_config[6]/QN           373.950  42.390
+    guide M3 374.490 0.570 375.060 42.750
+
+The chains now run east along the flops north of the merge and back west
+along those south of it, so each crosses the merge once.
