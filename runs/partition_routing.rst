@@ -142,3 +142,62 @@ Causes and next steps
   enables come from the ``leaf_valid`` pins through two gates into clock
   gates whose clock pin sits 170 ps ahead of their registers; cloning each
   gate at its register group would give the enable that time back.
+
+Second build: narrow ports and buffered ports
+---------------------------------------------
+
+The normalizer was built again for its word-wide configuration and status
+ports (*Design review*, finding L3), and both partitions now buffer every port
+in placement repair (``buffer_ports``: 638 input and 511 output buffers in
+the normalizer, 1,830 and 137 in the merge). The normalizer was built twice:
+first from commit 61180ff, whose allowance write used a part-select with a
+variable base, then from commit 4a12e05, which writes each word by a constant
+select so that sign-off's mutant netlist holds no ``$bwmux``. Both routed to
+zero violations (40 minutes on 8 threads for the second); the merge, on 4
+threads, in 20 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Slew misses
+     - Cells
+   * - normalizer, first build
+     - -11.0
+     - -41.5 / -38.1
+     - 93
+     - 57,472
+   * - normalizer, 61180ff
+     - +9.3
+     - +6.8 / -7.0
+     - 107
+     - 60,388
+   * - normalizer, 4a12e05
+     - -18.3
+     - +4.0 / -12.0
+     - 6
+     - 59,666
+   * - merge, first build
+     - -7.0
+     - -2.0 / -6.9
+     - 0
+     - 47,728
+   * - merge, ports buffered
+     - -20.1
+     - +6.7 / -5.7
+     - 64
+     - 47,596
+
+Sign-off now passes the port-buffer item at both levels. The normalizer's
+remaining setup miss is the servo's port decode again
+(``sync_port_in[1]`` to ``pending[3].error[51]``, fanout 52), which the
+61180ff build had met by 9.3 ps, so it sits at the edge of the run-to-run
+spread. Its hold misses, and the merge's, are now on scan-in paths between
+neighbouring flops on different leaves (``allowance[44]`` to
+``cfg_allowance_in[61]``, 106 endpoints, -12.0 ps at FF), where the input
+registers had missed before. The merge's setup miss grew from -7.0 to
+-19.5 ps, since ``leaf_valid`` now passes a port buffer on its way to the
+slot clock gates' enables, and 62 of its pins now miss the slew limit after
+detailed routing, where the first build had none.

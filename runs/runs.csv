@@ -46,3 +46,10 @@ aggregator,tree and repair (SLVT top tree),1.7,0.0,-5.4,,,,49623,cdf0121,aggrega
 aggregator,tree and repair (top registers 80 ps after the partitions'),2.9,0.0,-5.4,,,,44944,cdf0121,aggregator_clock_tree.rst
 aggregator,global route after the tree (stopped in overflow rounds; probe with two rounds a pass),,,,621275,,,44944,6606445,aggregator_clock_tree.rst
 aggregator,global route probe (M6 open over the partitions),,,,502232,,,44944,53f3324,aggregator_clock_tree.rst
+normalizer,detailed route and final (narrow ports; allowance written by variable select),9.3,0.0,-7.0,0,0,10668,60388,61180ff,partition_routing.rst
+normalizer,detailed route and final (narrow ports; constant selects),-18.3,-61.4,-12.0,0,0,10610,59666,4a12e05,partition_routing.rst
+merge,detailed route and final (ports buffered),-20.1,-163.7,-5.7,0,0,7272,47596,61180ff,partition_routing.rst
+aggregator,global route probe on placement (narrow configuration and status),,,,81258,,,32342,5db6aa7,aggregator_route.rst
+aggregator,global route probe after the tree (15 rounds; chains split at median height),,,,88288,,,43165,5db6aa7,aggregator_route.rst
+aggregator,global route probe after the tree (15 rounds; chains cross the merge once),,,,39496,,,43165,e814f47,aggregator_route.rst
+aggregator,global route by CUGR after the tree (wire overflow),-1464.5,-131049.1,-132.3,32303,,,43165,5e30fb8,aggregator_route.rst
