@@ -92,3 +92,47 @@ sides of the merge::
 
 The chains now run east along the flops north of the merge and back west
 along those south of it, so each crosses the merge once.
+
+Scan restitch after the tree
+----------------------------
+
+About 9,000 hold buffers follow the tree at the top, and 4,419 of them sit
+between one scan flop's QN and the next one's SI: neighbours in a chain hang
+on different clock leaves, and at FF with the 5% derates the later capture
+clock makes the shift path miss hold. ``flow/aggregator/scan_restitch.tcl``
+restitches both of the top's chains on the built tree (``cts.odb``): it
+groups the flops by leaf north and south of the merge, orders the groups east
+then west so that each hop goes to a leaf that is not later, where the
+geometry allows, and keeps every hop under 60 um. It was run on a copy of
+this build's tree and repaired with the unchanged ``cts_repair.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - As stitched at placement
+     - Restitched by leaf
+   * - SI endpoints missing hold at FF before repair
+     - 2,208 (-27,416 ps in all)
+     - 23 (-94 ps)
+   * - hold buffers on SI paths after repair
+     - 4,419
+     - 80
+   * - hold buffers in all
+     - 9,060
+     - 6,035
+   * - SI wire, pin to pin
+     - 35,614 um
+     - 23,610 um
+   * - setup / hold after repair (SS / FF)
+     - +3.8 / +2.4 ps
+     - +3.9 / +2.3 ps
+
+Hold buffers on functional paths rose from 4,641 to 5,955, because 1,749 of
+the old buffers had delayed a D and an SI load together. The hop from
+``scan_in[20]`` to its first flop still misses hold by 33.7 ps at FF, which is
+the port's zero minimum input delay, not the order. The script reads clock
+arrivals through ``::clock_arrival::edges`` of the sign-off command's SDC
+helper, which the constraints already source. It is not yet a stage of the
+flow: the routed top below was built without it, and the next top build puts
+it between ``cts`` and ``cts_repair``.
