@@ -136,3 +136,38 @@ arrivals through ``::clock_arrival::edges`` of the sign-off command's SDC
 helper, which the constraints already source. It is not yet a stage of the
 flow: the routed top below was built without it, and the next top build puts
 it between ``cts`` and ``cts_repair``.
+
+Detailed route
+--------------
+
+The detailed route started from CUGR's guides on 6 threads. Its violation
+count after each round fell quickly, then levelled off::
+
+    26629 5204 4136 999 807 544 420 387 385 326 293 263 263 261
+
+Of the 293 markers written after round 10, 232 lie in the 3.24 um strip
+between the north edge and the normalizers, on the capture ports' nets
+(``cap_descriptor``, ``cap_timestamp`` and the buffers behind them), 55 in
+the middle channel and one in the south channel::
+
+    Short M2 67, Lef58EolKeepOut M4 42, Lef58EolKeepOut M2 33, Short M4 24, Short M3 15
+
+That strip holds a buffer for each of the 1,808 capture inputs and the hold
+buffers that the capture paths into ``u_normalizer_2`` and ``u_normalizer_3``
+take (about 780), and every one of them reaches the M5 pins above and below
+it through M2 to M4.
+
+Next steps for the top
+----------------------
+
+- Put the scan restitch between ``cts`` and ``cts_repair`` (3,025 fewer hold
+  buffers in the channels).
+- Fix the capture inputs' hold inside the normalizer, where there is room,
+  by a minimum input budget on ``cap_*`` that follows the top's clock
+  arrival at the normalizers' pins, so that the north strip holds only the
+  port buffers.
+- Repair timing on the global routes before the detailed route, and take the
+  sync broadcast's detours out of the middle channel (CUGR routes the 133
+  bits around its busiest stretch).
+- Bring the top's own registers back under 595 ps, which the 80 ps lag
+  behind the partitions now breaks.

@@ -1,14 +1,17 @@
 RTL freeze review
 =================
 
-The RTL is not frozen yet. The partitions' first pass calls for no RTL change,
-but the top's global route does not clear. Its routes are led by the sync and
-configuration buses that the top broadcasts to all four normalizers along the
-12 um middle channel (see ``runs/aggregator_clock_tree.rst``). Opening M6
-over the partitions took only a fifth off the overflow in a probe, so the
-configuration has to reach the normalizers over fewer wires, which changes
-the normalizer's ports. The freeze waits for that change. The last change to ``rtl/`` is commit
-3ee0b2c, and every routed database of this pass was built from it.
+The RTL is not frozen yet. The top's global route had not cleared because the
+configuration and status buses ran along the 12 um middle channel. Commit
+61180ff narrowed both to 32-bit words (*Design review*, finding L3), and
+commit 4a12e05 wrote the staged words by constant selects, so that the
+netlist that sign-off builds for its mutants holds no ``$bwmux``. The last
+change to ``rtl/`` is commit 4a12e05, and both partitions' routed databases
+of this pass were built from it (the merge's RTL did not change). The top
+being routed was synthesized from commit 61180ff, whose snapshot capture
+wrote the same words by a variable select. The freeze
+waits for the top's routed timing, since the sync broadcast is the next
+candidate for a change (``runs/aggregator_route.rst``).
 
 RTL changes that the runs call for
 ----------------------------------
@@ -43,15 +46,19 @@ The first pass was read for misses whose cause is in the RTL:
        ``u_normalizer_3/sync_master_time[54]``
      - the sync bus and the shared configuration run about 300 um each along
        a channel of about 560 horizontal tracks
-     - called for: a narrower configuration path to the normalizers, an RTL
-       change to their ports; M6 over the partitions took a fifth off the
-       overflow in a probe
+     - made in commit 61180ff: configuration and status go as 32-bit words;
+       demand on the top's layers fell from 1.41 to 0.67 million units
+   * - ``mutants: with no mutant on, run test=workload ... 668 records in
+       2000 cycles``
+     - Yosys turns a write to a part-select with a variable base into a
+       ``$bwmux``, and the mutant netlist built from it failed the bench
+     - made in commit 4a12e05: one case item for each word
 
 Coverage
 --------
 
-Line and branch coverage of each level's testbench runs, from ``signoff run
---only coverage`` on this RTL (commit 6fd1b61's tree):
+Line and branch coverage of each level's testbench, from ``signoff run`` on
+the RTL of commit 4a12e05:
 
 .. list-table::
    :header-rows: 1
@@ -60,17 +67,19 @@ Line and branch coverage of each level's testbench runs, from ``signoff run
      - Lines
      - Branches
    * - aggregator
-     - 98.7% (658 of 667)
-     - 98.3% (298 of 303)
+     - 98.8% (747 of 756)
+     - 98.6% (355 of 360)
    * - normalizer
-     - 98.0% (433 of 442)
-     - 97.5% (196 of 201)
+     - 97.9% (458 of 468)
+     - 97.3% (219 of 225)
    * - merge
      - 100% (46 of 46)
      - 100% (21 of 21)
 
-Coverage runs in CI with the lock, design, bench and mutants checks of every
-level.
+Among the lines not reached is the normalizer's empty default for
+configuration addresses 12 to 15, which the top never writes, so no test of
+the top can reach it. Coverage runs in CI with the lock, design, bench and
+mutants checks of every level.
 
 Die outline
 -----------

@@ -17,43 +17,45 @@ routed merge is `runs/merge_routed.png` and the placed top
 
 **Nothing is signed off.** Both partitions are routed with no router
 violation, filled, extracted and streamed to GDS, and `signoff run` has run on
-each in every mode and corner: DRC, LVS, equivalence, gate-level simulation,
-antenna, grid and the rest pass, and each is left open on timing and a few
-electrical items (below). The top is placed and its clock tree built and
-repaired, but its global route does not clear: the sync and configuration
-buses that the top broadcasts to all four normalizers do not fit the 12 um
-middle channel beside the rest of its wiring. The top therefore has no
-routed database, GDS or sign-off run yet
-(`runs/aggregator_clock_tree.rst`). The RTL is not frozen: the top's route
-calls for a narrower configuration path to the normalizers first
+each in every mode and corner. DRC, LVS, equivalence, gate-level simulation,
+grid, crossings, clocks, IR drop (merge) and the rest pass; each is left open
+on timing and a few electrical items (below). The top's global route had not
+cleared because the configuration and status buses to the normalizers ran
+along the 12 um middle channel; they now go as 32-bit words, and the top is
+routed by CUGR, whose layer assignment uses M7 over the merge where
+FastRoute's did not (`runs/aggregator_route.rst`). The top's detailed route
+is the last open stage of this pass, and its timing on the global routes is
+far from met (the sync broadcast's detours). The RTL is not frozen
 (`runs/rtl_freeze_review.rst`). Every open item stands in `signoff/pending`.
 
 Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
-them. The partitions' figures are from the sign-off runs of commit 6fd1b61's
-flow on the RTL of commit 3ee0b2c; the top's are from its tree stages of the
-same flow, on the partitions' early views.
+them. The partitions' figures are from the sign-off runs of this pass, on the
+RTL of commit 4a12e05 and the flow of commit 3634533; the top's are from its
+tree and global-route stages of the flow of commit 5e30fb8, on the
+partitions' views of the first normalizer build of this pass (commit 61180ff).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained merge rate | 1000 records per 1000 cycles | 1000 | bench run `workload` |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level, on RTL and on the routed partitions' netlists; coverage 98.7% / 98.4% (top), 98.0% / 97.5% (normalizer), 100% (merge) | `signoff` |
-| Normalizer setup / hold at SS, routed | no negative slack | -11.0 ps / -41.5 ps (hold -38.1 ps at FF) | `runs/partition_routing.rst` |
-| Merge setup / hold at SS, routed | no negative slack | -7.0 ps / -2.0 ps (hold -6.9 ps at FF) | `runs/partition_routing.rst` |
-| Top setup / hold at SS, after the tree | no negative slack | +2.9 ps / -5.4 ps on placement estimates; not routed | `runs/aggregator_clock_tree.rst` |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level, on RTL and on the routed partitions' netlists; coverage 98.8% / 98.6% (top), 97.9% / 97.3% (normalizer), 100% (merge) | `signoff` |
+| Normalizer setup / hold, routed | no negative slack | -18.3 ps at SS / -12.0 ps at FF (106 scan-in endpoints) | `runs/partition_routing.rst` |
+| Merge setup / hold, routed | no negative slack | -19.5 ps at SS / -5.7 ps at FF | `runs/partition_routing.rst` |
+| Top setup / hold at SS | no negative slack | +3.8 ps / +2.4 ps after the tree on placement estimates; -1,464.5 ps / -132.3 ps on CUGR's global routes | `runs/aggregator_route.rst` |
+| Top routing | no overflow, no router violation | CUGR: 32,303 wire overflow; detailed route in progress (293 violations after 11 rounds, most in the north strip at the capture ports) | `runs/aggregator_route.rst` |
 | DRC and LVS | clean | normalizer and merge clean; top not streamed | `signoff` |
-| Clock insertion | at most 595 ps | northeast normalizer's farthest register 558 ps (pin 266.8 ps plus the routed view's 291.5 ps); the top's own registers up to 628 ps | `runs/aggregator_clock_tree.rst` |
-| Skew across partitions | at most 100 ps | top registers 80 ps after the partitions' at SS, by design (see the record); flat skew not measured | open |
-| Clock-pin slew at TT | at most 60 ps | normalizer 81.8 ps at 5 of 8,326 pins; merge 44.7 ps | `signoff` |
-| SLVT share | at most 28% | normalizer 22.3%, merge 24.8%, top 5.0% (its clock tree alone), flat 20.3% | `make slvt-share` |
-| Utilization | normalizer 52%, merge 50%, routed | 49.8% and 50.0% | `signoff` |
+| Clock insertion | at most 595 ps | northeast normalizer's farthest register 581 ps (pin 280.7 ps plus the rebuilt view's 300.6 ps); the top's own registers up to 630.9 ps | `runs/aggregator_clock_tree.rst` |
+| Skew across partitions | at most 100 ps | top registers about 80 ps after the partitions' at SS, by design; flat skew not measured | open |
+| Clock-pin slew at TT | at most 60 ps | both partitions pass `signoff`'s clock checks | `signoff` |
+| SLVT share | at most 28% | normalizer 21.1%, merge 25.8% | `signoff`, final reports |
+| Utilization | normalizer 52%, merge 50%, routed | 51% and 50% | final reports |
 | Top channels | at most 12 um | 11.88 um | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | every chain at every level flushes clean in Verilator (top: 22 chains, on its repaired tree) | `make scan-flush` |
-| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge 0.25%; top not run | `signoff` |
+| Scan flush | every chain | every chain flushed clean in the first pass; not yet run on this pass's netlists | `make scan-flush` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top not run | `signoff` |
 | ECO revision | 55% out, sync on the south edge at 50% in | not started | open |
 
-Every level came in far above its cell estimate: the normalizer at 51,915
+Every level came in far above its cell estimate: the normalizer at 53,678
 synthesized cells against 21,000, the merge at 38,197 against 23,000, and
-the top at 29,758 against 10,000. The causes are in
+the top at 30,225 against 10,000. The causes are in
 `runs/normalizer_first_synthesis.rst`, `runs/merge_first_synthesis.rst` and
 `runs/aggregator_synthesis.rst`. No function was cut or added to move them.
 The die grew with them to 512.352 x 234.09 um.
@@ -61,20 +63,19 @@ The die grew with them to 512.352 x 234.09 um.
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
-leaf protocol and the merge node (`make model`, no error), the RTL of every
-level as far as the partitions go, the top-level testbench with its reference
-model, coverage in CI, the constraints of every level and mode, the
-partitions' flow to GDS and views, and every sign-off check of the partitions
-except those listed below.
+leaf protocol and the merge node (`make model`, no error), the top-level
+testbench with its reference model, coverage in CI, the constraints of every
+level and mode, the partitions' flow to GDS and views, buffers at every
+partition port, the partitions' clock checks, and every sign-off check of the
+partitions except those listed below.
 
-Open: the partitions' timing (hold at input registers on late leaves, a
-setup miss at one output and at the merge's slot clock gates), the
-normalizer's clock-pin slew, port-register skew and IR drop, buffers at the
-partitions' ports, the top's routing (the broadcast buses need fewer wires)
-and everything after it (GDS, sign-off, flat timing, flat skew), the RTL
-freeze, the top's insertion and skew targets, and the ECO revision.
-`runs/partition_routing.rst` and `runs/aggregator_clock_tree.rst` give the
-causes and the next steps.
+Open: the partitions' timing (a setup miss at the normalizer's servo decode
+and at the merge's slot clock gates, hold on scan-in paths at FF), slew at a
+few routed pins, the normalizer's IR drop, the top's detailed route and
+everything after it (GDS, sign-off, flat timing, flat skew), the top's timing
+on its routes, the RTL freeze, the top's insertion and skew targets, and the
+ECO revision. `runs/partition_routing.rst` and `runs/aggregator_route.rst`
+give the causes and the next steps.
 
 ## Using it
 
