@@ -137,6 +137,26 @@ helper, which the constraints already source. It is not yet a stage of the
 flow: the routed top below was built without it, and the next top build puts
 it between ``cts`` and ``cts_repair``.
 
+A probe then took the restitched tree through the unchanged repair and CUGR's
+global route. The cells fell from 43,165 to 40,140, but the route did not
+improve: 35,696 wire overflow against 32,303, setup -1,241.8 ps against
+-1,464.5 ps on the global routes, and hold -587.4 ps against -132.3 ps. Both
+routes run horizontally on M4 and M6 alone in the channels, and neither
+carries a wire on M2 across a single tile boundary there, so the channels'
+horizontal capacity is about two fifths smaller than the tracks would give
+(FastRoute put 30% of M2 to use).
+
+CUGR takes the lowest routing layer for pin access only. A probe on the same
+restitched tree with signal layers M1 to M7 let it route on M2: 40,364
+horizontal M2 guides against 40 before, and the wire overflow fell from
+35,696 to 1,463, the rest at the north strip (bottleneck on M2 at its top
+row). It also put 1,238 vertical guides on M1, which the detailed router does
+not route on, so the next build has to take M1's capacity away by a layer
+adjustment of 1 while keeping it as CUGR's access layer. Setup on those
+routes is still -1,605.7 ps: ``place3260`` (BUFx3) drives
+``sync_master_time[43]`` to three normalizers through 180.8 fF, 2,051 ps of
+wire, because the flow does not repair on the global routes.
+
 Detailed route
 --------------
 
