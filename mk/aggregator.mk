@@ -157,7 +157,8 @@ $(AGGREGATOR_BUILD)/$(5): $(AGGREGATOR_BUILD)/$(1).stamp $(AGGREGATOR_BUILD)/$(4
 		-threads $(AGGREGATOR_THREADS) $(2) 2>&1 | tee $(AGGREGATOR_BUILD)/logs/$(1).log
 endef
 $(eval $(call aggregator_backend_stage,cts,flow/aggregator/cts.tcl,repair,repair.odb,cts.odb))
-$(eval $(call aggregator_backend_stage,cts_repair,flow/aggregator/cts_repair.tcl,cts,cts.odb,cts_repair.odb))
+$(eval $(call aggregator_backend_stage,scan_restitch,flow/aggregator/scan_restitch.tcl,cts,cts.odb,scan_restitch.odb))
+$(eval $(call aggregator_backend_stage,cts_repair,flow/aggregator/cts_repair.tcl,scan_restitch,scan_restitch.odb,cts_repair.odb))
 $(eval $(call aggregator_backend_stage,route_global,flow/aggregator/route_global.tcl,cts_repair,cts_repair.odb,5_1_grt.odb))
 $(eval $(call aggregator_backend_stage,route_detail,flow/common/detail_route.tcl,route_global,5_1_grt.odb,5_2_route.odb))
 $(eval $(call aggregator_backend_stage,fill,flow/common/fill.tcl,route_detail,5_2_route.odb,5_3_fill.odb))

@@ -151,9 +151,8 @@ restitched tree with signal layers M1 to M7 let it route on M2: 40,364
 horizontal M2 guides against 40 before, and the wire overflow fell from
 35,696 to 1,463, the rest at the north strip (bottleneck on M2 at its top
 row). It also put 1,238 vertical guides on M1, which the detailed router does
-not route on, so the next build has to take M1's capacity away by a layer
-adjustment of 1 while keeping it as CUGR's access layer. Setup on those
-routes is still -1,605.7 ps: ``place3260`` (BUFx3) drives
+not route on, and a layer adjustment of 1 on M1 left them there (1,238
+either way). Setup on those routes is still -1,605.7 ps: ``place3260`` (BUFx3) drives
 ``sync_master_time[43]`` to three normalizers through 180.8 fF, 2,051 ps of
 wire, because the flow does not repair on the global routes.
 
@@ -163,7 +162,12 @@ Detailed route
 The detailed route started from CUGR's guides on 6 threads. Its violation
 count after each round fell quickly, then levelled off::
 
-    26629 5204 4136 999 807 544 420 387 385 326 293 263 263 261
+    26629 5204 4136 999 807 544 420 387 385 326 293 263 263 261 264 242 242 525 273 230 230
+
+By then a round took five minutes at about 230 violations, so the router's
+64 rounds would have needed more than three hours more. The run was stopped
+in round 22, before it wrote a database, so the top has no detailed route,
+GDS or sign-off run from this pass.
 
 Of the 293 markers written after round 10, 232 lie in the 3.24 um strip
 between the north edge and the normalizers, on the capture ports' nets
@@ -181,7 +185,7 @@ Next steps for the top
 ----------------------
 
 - Put the scan restitch between ``cts`` and ``cts_repair`` (3,025 fewer hold
-  buffers in the channels).
+  buffers in the channels); done, see the last section.
 - Fix the capture inputs' hold inside the normalizer, where there is room,
   by a minimum input budget on ``cap_*`` that follows the top's clock
   arrival at the normalizers' pins, so that the north strip holds only the
@@ -191,3 +195,19 @@ Next steps for the top
   bits around its busiest stretch).
 - Bring the top's own registers back under 595 ps, which the 80 ps lag
   behind the partitions now breaks.
+
+Flow after these probes
+-----------------------
+
+The scan restitch is now a stage between ``cts`` and ``cts_repair``, and the
+top's global route starts CUGR at M1. Run through ``make`` from the tree, the
+top repaired to +3.9 ps setup and +2.3 ps hold at SS with 6,035 hold buffers
+(40,140 cells), and its global route ended with 1,536 wire overflow, the
+bottleneck on M2 in the north strip's top row. Setup on the global routes is
+-1,493.2 ps (TNS -126 ns) and hold -116.0 ps, since nothing repairs on them
+yet: ``repair_design`` on CUGR's routes stopped with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_37489_/Y' and net 'counters\[449\]' at grid (284145, 44745): found route to 1 pins, expected 2
+
+so the repair after the global route has to run on FastRoute's routes or on
+placement estimates, or after the detailed route.

@@ -53,3 +53,8 @@ aggregator,global route probe on placement (narrow configuration and status),,,,
 aggregator,global route probe after the tree (15 rounds; chains split at median height),,,,88288,,,43165,5db6aa7,aggregator_route.rst
 aggregator,global route probe after the tree (15 rounds; chains cross the merge once),,,,39496,,,43165,e814f47,aggregator_route.rst
 aggregator,global route by CUGR after the tree (wire overflow),-1464.5,-131049.1,-132.3,32303,,,43165,5e30fb8,aggregator_route.rst
+aggregator,detailed route from CUGR's guides (stopped in round 22),,,,,230,,43165,5e30fb8,aggregator_route.rst
+aggregator,tree repaired after the scan restitch (probe),3.9,0.0,2.3,,,,40140,0d8f269,aggregator_route.rst
+aggregator,global route by CUGR on the restitched tree (probe; wire overflow),-1241.8,-255611.2,-587.4,35696,,,40140,0d8f269,aggregator_route.rst
+aggregator,global route by CUGR with M1 as access layer (probe; wire overflow),-1605.7,-122262.3,-145.9,1463,,,40140,7222d5f,aggregator_route.rst
+aggregator,global route by CUGR from M1 after the restitched tree (flow; wire overflow),-1493.2,-126243.6,-116.0,1536,,,40140,flow of this commit,aggregator_route.rst

@@ -3,7 +3,7 @@
 source flow/aggregator/load.tcl
 source flow/aggregator/backend.tcl
 source flow/common/corners.tcl
-read_db $build/cts.odb
+read_db $build/scan_restitch.odb
 use_view_copies
 read_libraries
 set_flow_settings

@@ -17,6 +17,13 @@ set_propagated_clock [all_clocks]
 # Keep a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 pin_access
+
+# CUGR keeps its lowest layer for pin access. Starting it at M1 lets it route on M2, which it otherwise left
+# unused, and took its wire overflow from 35,696 to about 1,500. Even with M1's capacity taken away it leaves
+# about 1,200 vertical guides on M1, which the detailed router, limited to M2 and above, does not route on.
+set_global_routing_layer_adjustment M1 1.0
+set_routing_layers -signal M1-[lindex [split $signal_layers -] 1] -clock $clock_layers
+
 # Route with CUGR, whose layer assignment is three-dimensional. FastRoute put the wires that cross the merge on
 # M3, which the merge blocks, and left M7 over it unused: even 202 such nets alone, on an otherwise empty top, kept
 # 520 overflow on M3 and none on M7. Its extra rounds then disabled one clock rule after another, for hours.
