@@ -21,18 +21,21 @@ each in every mode and corner. DRC, LVS, equivalence, gate-level simulation,
 grid, crossings, clocks, IR drop (merge) and the rest pass; each is left open
 on timing and a few electrical items (below). The top's global route had not
 cleared because the configuration and status buses to the normalizers ran
-along the 12 um middle channel; they now go as 32-bit words, and the top is
-routed by CUGR, whose layer assignment uses M7 over the merge where
-FastRoute's did not (`runs/aggregator_route.rst`). The top's detailed route
-is the last open stage of this pass, and its timing on the global routes is
-far from met (the sync broadcast's detours). The RTL is not frozen
-(`runs/rtl_freeze_review.rst`). Every open item stands in `signoff/pending`.
+along the 12 um middle channel; they now go as 32-bit words. The top is
+routed globally by CUGR, whose layer assignment uses M7 over the merge where
+FastRoute's did not, and which starts at M1 so that it routes on M2 too
+(1,536 wire overflow, `runs/aggregator_route.rst`). Its first detailed route
+stalled near 230 violations in the north strip among the capture ports'
+buffers and was stopped, so the top has no routed database, GDS or sign-off
+run yet, and its timing on the global routes is far from met. The RTL is not
+frozen (`runs/rtl_freeze_review.rst`). Every open item stands in `signoff/pending`.
 
 Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
 them. The partitions' figures are from the sign-off runs of this pass, on the
-RTL of commit 4a12e05 and the flow of commit 3634533; the top's are from its
-tree and global-route stages of the flow of commit 5e30fb8, on the
-partitions' views of the first normalizer build of this pass (commit 61180ff).
+RTL of commit 4a12e05 and the flow of commit 61180ff. The top's are from the
+flow of commit bded103 (scan restitch, CUGR from M1) on the partitions' views
+of the first normalizer build of this pass (commit 61180ff), except the
+stopped detailed route, which ran on the flow of commit 5e30fb8.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,16 +43,16 @@ partitions' views of the first normalizer build of this pass (commit 61180ff).
 | Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level, on RTL and on the routed partitions' netlists; coverage 98.8% / 98.6% (top), 97.9% / 97.3% (normalizer), 100% (merge) | `signoff` |
 | Normalizer setup / hold, routed | no negative slack | -18.3 ps at SS / -12.0 ps at FF (106 scan-in endpoints) | `runs/partition_routing.rst` |
 | Merge setup / hold, routed | no negative slack | -19.5 ps at SS / -5.7 ps at FF | `runs/partition_routing.rst` |
-| Top setup / hold at SS | no negative slack | +3.8 ps / +2.4 ps after the tree on placement estimates; -1,464.5 ps / -132.3 ps on CUGR's global routes | `runs/aggregator_route.rst` |
-| Top routing | no overflow, no router violation | CUGR: 32,303 wire overflow; detailed route in progress (293 violations after 11 rounds, most in the north strip at the capture ports) | `runs/aggregator_route.rst` |
+| Top setup / hold at SS | no negative slack | +3.9 ps / +2.3 ps after the tree on placement estimates; -1,493.2 ps / -116.0 ps on CUGR's global routes, with no repair on them yet | `runs/aggregator_route.rst` |
+| Top routing | no overflow, no router violation | CUGR: 1,536 wire overflow; the first detailed route, from earlier guides, stopped near 230 violations, most in the north strip at the capture ports | `runs/aggregator_route.rst` |
 | DRC and LVS | clean | normalizer and merge clean; top not streamed | `signoff` |
 | Clock insertion | at most 595 ps | northeast normalizer's farthest register 581 ps (pin 280.7 ps plus the rebuilt view's 300.6 ps); the top's own registers up to 630.9 ps | `runs/aggregator_clock_tree.rst` |
 | Skew across partitions | at most 100 ps | top registers about 80 ps after the partitions' at SS, by design; flat skew not measured | open |
 | Clock-pin slew at TT | at most 60 ps | both partitions pass `signoff`'s clock checks | `signoff` |
-| SLVT share | at most 28% | normalizer 21.1%, merge 25.8% | `signoff`, final reports |
+| SLVT share | at most 28% | normalizer 21.1%, merge 25.8%, top 3.9%, flat 19.5% | `make slvt-share` |
 | Utilization | normalizer 52%, merge 50%, routed | 51% and 50% | final reports |
 | Top channels | at most 12 um | 11.88 um | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | every chain flushed clean in the first pass; not yet run on this pass's netlists | `make scan-flush` |
+| Scan flush | every chain | every chain at every level flushes clean in Verilator on this pass's netlists (top: 22 chains, on its global-route database before the restitch) | `make scan-flush` |
 | Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top not run | `signoff` |
 | ECO revision | 55% out, sync on the south edge at 50% in | not started | open |
 
