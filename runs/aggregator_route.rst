@@ -211,3 +211,14 @@ yet: ``repair_design`` on CUGR's routes stopped with::
 
 so the repair after the global route has to run on FastRoute's routes or on
 placement estimates, or after the detailed route.
+
+A second detailed route ran from these guides on 10 threads, to see how far
+the new guides get::
+
+    23998 4162 3290 908 642 504 451 438 435 430 393
+
+It started lower than the first but levelled off higher, and after round 10
+its 393 markers lay again in the north strip (296) and the middle channel
+(90), on the capture ports' nets and the buffers behind them. It was stopped
+in round 11 to land this pass, before it wrote a database. The north strip
+is therefore the first thing to change before the top's next detailed route.

@@ -58,3 +58,4 @@ aggregator,tree repaired after the scan restitch (probe),3.9,0.0,2.3,,,,40140,0d
 aggregator,global route by CUGR on the restitched tree (probe; wire overflow),-1241.8,-255611.2,-587.4,35696,,,40140,0d8f269,aggregator_route.rst
 aggregator,global route by CUGR with M1 as access layer (probe; wire overflow),-1605.7,-122262.3,-145.9,1463,,,40140,7222d5f,aggregator_route.rst
 aggregator,global route by CUGR from M1 after the restitched tree (flow; wire overflow),-1493.2,-126243.6,-116.0,1536,,,40140,bded103,aggregator_route.rst
+aggregator,detailed route from CUGR's guides started at M1 (stopped in round 11),,,,,393,,40140,bb5b90d,aggregator_route.rst
