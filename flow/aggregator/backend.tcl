@@ -86,8 +86,6 @@ set setup_margin 0
 set hold_margin 5
 set hold_buffer_percent 40
 
-# Routing after the tree
-set layer_adjustment 0.25
 
 # The detailed router's rounds. Past round 20 a round took five minutes at about 230 markers and gained little,
 # so the top stops at 40 and leaves what remains to the repair after routing.

@@ -42,7 +42,7 @@ read_sdc sdc/aggregator_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach clock {clk_core hclk} {
-    balance_leaves $clock $cts_balance_buffer $cts_balance_step $cts_balance_share
+    balance_leaves $clock $cts_balance_buffer $cts_balance_step $cts_balance_share 1
 }
 
 # Add a buffer driving a new net from a net, at a location in um

@@ -68,6 +68,29 @@ foreach inst [concat $normalizers $merge_inst] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# Keep the top's wires out of the strips along each partition's sides that its abstract leaves open, on
+# every layer that the abstract blocks. The routed top ran M6 wires into them and shorted them against the
+# partitions' own M6.
+set strips 0
+foreach inst [concat $normalizers $merge_inst] {
+    set box [$inst getBBox]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        set layer [$obstruction getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        set covered_west [expr {[$box xMin] + [$obstruction xMin]}]
+        set covered_east [expr {[$box xMin] + [$obstruction xMax]}]
+        if {$covered_west > [$box xMin]} {
+            odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] $covered_west [$box yMax]
+            incr strips
+        }
+        if {$covered_east < [$box xMax]} {
+            odb::dbObstruction_create $block $layer $covered_east [$box yMin] [$box xMax] [$box yMax]
+            incr strips
+        }
+    }
+}
+puts "aggregator: $strips routing obstructions along the partitions' sides"
+
 # Keep global placement out of the north strip, where repair puts the capture ports' buffers under their
 # pins. The placer otherwise spread channel logic into it, and legalizing around the buffers moved that logic
 # up to 90 um.

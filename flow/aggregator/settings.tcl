@@ -26,3 +26,8 @@ set scan_chains {20 clk_core 21 hclk}
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# The share of each layer's tracks kept back from the global router. With a quarter on every layer, CUGR
+# left 7,227 nets over capacity and sent long nets of the middle channel up the gaps between the
+# normalizers and back along the north strip. M2 keeps more, since it carries the cells' pin access.
+set layer_adjustments {M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}

@@ -28,13 +28,45 @@ proc leaf_arrivals {clock} {
     return $arrivals
 }
 
+# Whether a clock net lies below a clock gate
+proc gated_clock_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 # Delay each leaf that reaches its registers earlier than the target by a chain of buffers ahead of
 # its driver. The target is the arrival below which the given share of the registers lies. The
 # builder leaves gated branches up to 50 ps from the free-running ones, and every register pair
 # across such branches would otherwise need hold buffers in its data path.
-proc balance_leaves {clock buffer step share} {
+#
+# With skip_gated, leaves below a clock gate keep the builder's arrival and do not count toward the
+# target. At the top those leaves clock banks that copy other registers in bulk. Balanced at SS they
+# came 20 to 45 ps after their sources at FF, since the gates' branches carry more wire, and each of
+# their 2,600 bits then needed hold buffers.
+proc balance_leaves {clock buffer step share {skip_gated 0}} {
     set block [ord::get_db_block]
     set arrivals [leaf_arrivals $clock]
+    if {$skip_gated} {
+        set kept {}
+        set skipped 0
+        dict for {net figure} $arrivals {
+            if {[gated_clock_net [$block findNet $net]]} {
+                incr skipped [lindex $figure 0]
+            } else {
+                dict set kept $net $figure
+            }
+        }
+        puts "balance: $clock, $skipped registers below clock gates keep their arrival"
+        set arrivals $kept
+    }
     set weighted {}
     dict for {net figure} $arrivals {
         lassign $figure registers mean
@@ -100,7 +132,11 @@ proc balance_leaves {clock buffer step share} {
         }
         detailed_placement
         estimate_parasitics -placement
-        set arrivals [leaf_arrivals $clock]
+        set measured [leaf_arrivals $clock]
+        set arrivals {}
+        dict for {net figure} $measured {
+            if {!$skip_gated || ![gated_clock_net [$block findNet $net]]} { dict set arrivals $net $figure }
+        }
         set early 0
         set late 0
         dict for {net figure} $arrivals {
