@@ -17,6 +17,10 @@ estimate_parasitics -placement
 read_constraints sdc/${level}_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Restitch the scan chains along the clock leaves
+source flow/common/scan_restitch.tcl
+
 puts "cts: before repair, setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
 # Repair slew and capacitance with a margin, since the routed wires read up to a quarter slower than the
