@@ -301,7 +301,9 @@ The top holds the port buffers, the sync-sample distribution, the AHB-Lite
 slave with the register file, the core-domain counters and the output stage.
 The sync distribution has an input register by the sync pins and one register
 stage in the middle channel, which sends each sample to the normalizer that
-owns its port.
+owns its port. Each event line is registered beside its counter before it is
+counted, because the lines cross up to 500 um of the middle channel, so a
+counter follows its events one cycle later.
 
 The configuration crosses from ``hclk`` to ``clk_core`` under a four-phase
 request and acknowledge handshake. The register file copies all 753
@@ -802,7 +804,17 @@ at its leaves. Every leaf that reaches its registers early is delayed by a
 chain of buffers up to the arrival of nine tenths of the registers, and every
 clock net whose far sinks see an edge slower than 55 ps at SS is split by a
 copy of its driver. The register files' clock pins, 25 fF each, hang on a
-buffer of their own at the depth of a register leaf.
+buffer of their own at the depth of a register leaf. At the top, the leaves
+below a clock gate keep the arrival that the builder gives them. They clock
+the banks that copy other registers in bulk (the snapshot banks, the send
+buffer and the hold register), and when they were delayed to the others at
+SS they came 20 to 45 ps after their sources at FF, so that every copied bit
+needed hold buffers.
+
+Once a tree is built, the scan chains of its level are stitched again so that
+most hops join two flops of one clock leaf, whose arrivals are nearly equal.
+Each chain keeps its flops and its ends, and the hops between leaves go where
+hold needs the fewest buffers.
 
 The trunk is mostly wire, and wire slows less than cells from FF to SS.
 Balanced at SS, the partitions' registers came 58 ps after the top's at FF,

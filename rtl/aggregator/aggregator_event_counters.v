@@ -15,9 +15,21 @@ module aggregator_event_counters (
     output wire [1663:0] counters
 );
 
-    // Record counters in register order
-    wire [49:0] single_events = {record_dropped, record_merged, event_absent, event_late, event_accepted};
+    // Register the events beside the counters
+    // The event lines cross up to 500 um of the middle channel from the
+    // normalizers' pins, so each is taken into a register before it reaches
+    // its counter's increment.
+    reg [49:0] single_events;
 
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            single_events <= 50'd0;
+        end else begin
+            single_events <= {record_dropped, record_merged, event_absent, event_late, event_accepted};
+        end
+    end
+
+    // Record counters in register order
     genvar i;
     generate
         for (i = 0; i < 50; i = i + 1) begin : g_single
