@@ -139,13 +139,14 @@ check-aggregator: $(AGGREGATOR_BUILD)/repair.odb
 # the partitions' views; detailed route, fill and the final database come from the shared scripts, which take
 # the database names 5_1_grt.odb onwards. The partitions' measured clock latencies set the balance of the tree
 # (NORMALIZER_LATENCY and MERGE_LATENCY in ps, defaults in flow/aggregator/backend.tcl).
-AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/common/corners.tcl flow/common/clock_balance.tcl $(AGGREGATOR_COMMON) \
+AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/aggregator/route_clocks.tcl flow/common/corners.tcl flow/common/clock_balance.tcl $(AGGREGATOR_COMMON) \
 	$(wildcard $(NORMALIZER_VIEWS)/normalizer_latency.txt $(MERGE_VIEWS)/merge_latency.txt)
 AGGREGATOR_LATENCY_ENV := $(if $(NORMALIZER_LATENCY),NORMALIZER_LATENCY=$(NORMALIZER_LATENCY)) \
 	$(if $(MERGE_LATENCY),MERGE_LATENCY=$(MERGE_LATENCY))
-AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS)
+AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=5_3_fill FINAL_FROM=5_4_eco
 
-# One back-end stage: name, script, stamp of the stage before, database it reads, database it writes
+# One back-end stage: name, script, stamp of the stage before, file it reads, file it writes. After fill, the
+# routed wires are extracted in a session of their own and the hold repair reads them.
 define aggregator_backend_stage
 $(AGGREGATOR_BUILD)/$(1).stamp: $(AGGREGATOR_BUILD)/$(3).stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
 	$$(call aggregator_stamp,$(2) $(AGGREGATOR_BACKEND) $(AGGREGATOR_BUILD)/$(3).stamp,$(AGGREGATOR_LATENCY_ENV))
@@ -162,7 +163,9 @@ $(eval $(call aggregator_backend_stage,cts_repair,flow/aggregator/cts_repair.tcl
 $(eval $(call aggregator_backend_stage,route_global,flow/aggregator/route_global.tcl,cts_repair,cts_repair.odb,5_1_grt.odb))
 $(eval $(call aggregator_backend_stage,route_detail,flow/common/detail_route.tcl,route_global,5_1_grt.odb,5_2_route.odb))
 $(eval $(call aggregator_backend_stage,fill,flow/common/fill.tcl,route_detail,5_2_route.odb,5_3_fill.odb))
-$(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,fill,5_3_fill.odb,6_final.odb))
+$(eval $(call aggregator_backend_stage,extract,flow/common/extract.tcl,fill,5_3_fill.odb,5_3_fill.spef))
+$(eval $(call aggregator_backend_stage,route_eco,flow/common/route_eco.tcl,extract,5_3_fill.spef,5_4_eco.odb))
+$(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,route_eco,5_4_eco.odb,6_final.odb))
 
 $(AGGREGATOR_BUILD)/6_final.def $(AGGREGATOR_BUILD)/6_final.v $(AGGREGATOR_BUILD)/6_final.spef: $(AGGREGATOR_BUILD)/6_final.odb
 

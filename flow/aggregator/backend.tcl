@@ -90,3 +90,34 @@ set hold_buffer_percent 40
 # The detailed router's rounds. Past round 20 a round took five minutes at about 230 markers and gained little,
 # so the top stops at 40 and leaves what remains to the repair after routing.
 set route_rounds 40
+
+# Keep the top's wires out of the gaps between the normalizers and off M7 over them, from a micrometre above
+# their south edges. No top net needs to pass there, but CUGR sent long nets of the middle channel up a gap,
+# along the north strip and down another: one 100 um net took 518 um of wire.
+proc close_gaps {} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set boxes [lsort -integer -index 0 [lmap inst [instances_of normalizer] {
+        set box [$inst getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+    set core [$block getCoreArea]
+    set low [expr {[lindex $boxes 0 1] + [ord::microns_to_dbu 1.0]}]
+    set high [lindex $boxes 0 3]
+    set west [$core xMin]
+    set gaps 0
+    foreach box [concat $boxes [list [list [$core xMax] 0 [$core xMax] 0]]] {
+        set east [lindex $box 0]
+        if {$east > $west} {
+            foreach level {1 2 3 4 5 6 7} {
+                odb::dbObstruction_create $block [$tech findLayer M$level] $west $low $east $high
+            }
+            incr gaps
+        }
+        set west [lindex $box 2]
+        if {[lindex $box 1] > 0} {
+            odb::dbObstruction_create $block [$tech findLayer M7] [lindex $box 0] $low [lindex $box 2] $high
+        }
+    }
+    puts "aggregator: $gaps gaps beside the normalizers closed to routing"
+}

@@ -8,6 +8,7 @@ use_view_copies
 read_libraries
 set_flow_settings
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
 # Read the constraints first, so that the router knows the clock nets and routes them ahead of the rest
 set ::clock_tree_built 1
@@ -26,17 +27,36 @@ pin_access
 set_global_routing_layer_adjustment M1 1.0
 set_routing_layers -signal M1-[lindex [split $signal_layers -] 1] -clock $clock_layers
 
+# Close the gaps beside the normalizers, then route the clock nets alone in a session of their own, since a
+# second global route in one session keeps the nets of the first
+close_gaps
+exec openroad -no_init -no_splash -exit -threads $::env(AGGREGATOR_THREADS) flow/aggregator/route_clocks.tcl >@ stdout 2>@ stderr
+
 # Route with CUGR, whose layer assignment is three-dimensional. FastRoute put the wires that cross the merge on
 # M3, which the merge blocks, and left M7 over it unused: even 202 such nets alone, on an otherwise empty top, kept
 # 520 overflow on M3 and none on M7. Its extra rounds then disabled one clock rule after another, for hours.
 global_route -use_cugr -allow_congestion -verbose
 puts "aggregator: global route done"
 
+# Give the clock nets the guides of their own route
+set channel [open $build/clock_guides.txt]
+set replaced {}
+while {[gets $channel line] >= 0} {
+    lassign $line name layer via x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {![dict exists $replaced $name]} {
+        $net clearGuides
+        dict set replaced $name 1
+    }
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::Rect x $x0 $y0 $x1 $y1] 0
+}
+close $channel
+puts "aggregator: [dict size $replaced] clock nets take the guides of their own route"
+
 # Lay the clock trunk's guides straight, along M6 in the channel and up or down M7, three gcells wide so that
 # an M7 strap cannot close one. CUGR sent one 90 um trunk segment through the gap beside a normalizer, along
 # the north strip and back, 567 um in all, and the eastern normalizers' clock pins came 640 ps later than
 # the tree had planned.
-set tech [[ord::get_db] getTech]
 set gcell [tcl::mathfunc::min {*}[lmap guide [[$block findNet clock_trunk_0_out] getGuides] {
     expr {min([[$guide getBox] dx], [[$guide getBox] dy])}
 }]]
