@@ -51,7 +51,7 @@ $(1)_BACKEND := flow/common/corners.tcl flow/common/clock_balance.tcl flow/$(1)/
 $(1)_SYNTH_VARS := NUM_CORES=$(PARTITION_SYNTH_THREADS) DONT_USE_CELLS="$(PARTITION_DONT_USE)"
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) timing-$(1) views-$(1) image-$(1) early-$(1) \
-	cts-$(1) route-$(1) final-$(1) gds-$(1) image-routed-$(1) signoff-$(1) early-views-$(1)
+	cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) image-routed-$(1) signoff-$(1) early-views-$(1)
 
 # Synthesis through ORFS
 build/$(1)/stamps/synth.sha: FORCE
@@ -159,11 +159,21 @@ build/$(1)/5_3_fill.odb: build/$(1)/5_2_route.odb build/$(1)/stamps/5_3_fill.sha
 
 route-$(1): build/$(1)/5_3_fill.odb
 
+# Timing repair on the routed wires: extraction in a session of its own, then sizing for setup and buffers in front of the
+# endpoints that miss hold or pass it narrowly, routed incrementally
+build/$(1)/stamps/5_4_eco.sha: FORCE
+	$$(call partition_stamp,flow/common/extract.tcl flow/common/route_eco.tcl $$($(1)_BACKEND))
+build/$(1)/5_4_eco.odb: build/$(1)/5_3_fill.odb build/$(1)/stamps/5_4_eco.sha
+	$$(call partition_stage,$(1),flow/common/extract.tcl,EXTRACT_FROM=5_3_fill)
+	$$(call partition_stage,$(1),flow/common/route_eco.tcl)
+
+eco-$(1): build/$(1)/5_4_eco.odb
+
 # Final database, netlist, DEF and parasitics, then timing of each mode at SS and FF
 build/$(1)/stamps/6_final.sha: FORCE
 	$$(call partition_stamp,flow/common/final.tcl $(PARTITION_COMMON))
-build/$(1)/6_final.odb: build/$(1)/5_3_fill.odb build/$(1)/stamps/6_final.sha
-	$$(call partition_stage,$(1),flow/common/final.tcl)
+build/$(1)/6_final.odb: build/$(1)/5_4_eco.odb build/$(1)/stamps/6_final.sha
+	$$(call partition_stage,$(1),flow/common/final.tcl,FINAL_FROM=5_4_eco)
 build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
 
 build/$(1)/stamps/final_timing.sha: FORCE

@@ -1,7 +1,11 @@
 # Final database, netlist and parasitics
 
 source flow/common/setup.tcl
-read_db $build/5_3_fill.odb
+set final_from 5_3_fill
+if {[info exists ::env(FINAL_FROM)]} {
+    set final_from $::env(FINAL_FROM)
+}
+read_db $build/$final_from.odb
 set block [ord::get_db_block]
 global_connect
 
