@@ -64,6 +64,48 @@ foreach pin [all_registers -data_pins] {
 }
 puts "eco: [llength $endpoints] endpoints under $target ps of hold"
 
+# First slow the cell that launches each such path, from LVT or SLVT to its RVT twin of the same footprint,
+# where the cell's own outputs keep the setup floor. This changes no wire.
+set swapped 0
+foreach entry $endpoints {
+    lassign $entry name hold setup
+    set path [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path]} continue
+    set start [get_property [lindex $path 0] startpoint]
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt]} continue
+    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+    if {$twin eq "NULL"} continue
+    set slowest 1e9
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack ne ""} {
+            set slowest [expr {min($slowest, $slack)}]
+        }
+    }
+    if {$slowest < $setup_floor} continue
+    $inst swapMaster $twin
+    incr swapped
+    puts [format "eco: %s, hold %.1f ps, launch %s swapped from %s to RVT" $name $hold [$inst getName] $vt]
+}
+if {$swapped} {
+    set remaining {}
+    foreach entry $endpoints {
+        set pin [get_pins [lindex $entry 0]]
+        set hold [get_property $pin slack_min]
+        if {$hold ne "" && $hold < $target} {
+            lappend remaining [list [lindex $entry 0] $hold [get_property $pin slack_max]]
+        }
+    }
+    set endpoints $remaining
+    puts [format "eco: %d launch cells swapped to RVT, %d endpoints still under %.1f ps, hold %.1f ps at FF" \
+        $swapped [llength $endpoints] $target [sta::worst_slack -min -scene FF]]
+}
+
 # Put a chain of RVT buffers, about step ps each at FF, in front of each such endpoint, where its setup
 # slack allows
 set added {}
@@ -92,11 +134,16 @@ foreach entry $endpoints {
 }
 puts "eco: [llength $added] buffers added, $skipped endpoints left for want of setup"
 
-# Find the cells that repair added or resized
+# Find the cells that repair added or resized. A swap between threshold twins keeps the footprint and
+# every pin, so those cells stay where they are.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $places $name] || [footprint [lindex [dict get $places $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
         lappend changed $inst
     }
 }
@@ -104,12 +151,12 @@ puts "eco: [llength $changed] cells added or resized"
 if {![llength $changed]} {
     global_route -end_incremental -allow_congestion
     write_db $build/5_4_eco.odb
-    puts "eco: nothing to repair, database written as routed"
+    puts "eco: no cell added or resized, database written with its routes"
     exit
 }
 
 # Legalize with only those cells free to move. The fillers go out until the route is done, as in the
-# flow's own order: routed among them, the router met 336 violations against their M1.
+# flow's own order.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
