@@ -38,30 +38,20 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# The routes are changed incrementally from here
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental -allow_congestion
-
-# Repair setup by sizing alone, which leaves every net in place. Sizing and hold buffers use LVT and RVT
-# only, so the SLVT share does not grow.
-set_dont_use {*_SL}
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-puts [format "eco: cells sized, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
-    [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
-
-# Find the endpoints that miss hold, or pass it by less than the target, at either corner
+# Endpoints that miss hold, or pass it by less than the target, at either corner, with their setup slack
 set target 3.0
 set step 8.0
 set setup_floor 40.0
-set endpoints {}
-foreach pin [all_registers -data_pins] {
-    set hold [get_property $pin slack_min]
-    if {$hold eq "" || $hold >= $target} continue
-    lappend endpoints [list [get_full_name $pin] $hold [get_property $pin slack_max]]
+proc hold_endpoints {target} {
+    set endpoints {}
+    foreach pin [all_registers -data_pins] {
+        set hold [get_property $pin slack_min]
+        if {$hold eq "" || $hold >= $target} continue
+        lappend endpoints [list [get_full_name $pin] $hold [get_property $pin slack_max]]
+    }
+    return $endpoints
 }
+set endpoints [hold_endpoints $target]
 puts "eco: [llength $endpoints] endpoints under $target ps of hold"
 
 # First slow the cell that launches each such path, from LVT or SLVT to its RVT twin of the same footprint,
@@ -93,18 +83,33 @@ foreach entry $endpoints {
     puts [format "eco: %s, hold %.1f ps, launch %s swapped from %s to RVT" $name $hold [$inst getName] $vt]
 }
 if {$swapped} {
-    set remaining {}
-    foreach entry $endpoints {
-        set pin [get_pins [lindex $entry 0]]
-        set hold [get_property $pin slack_min]
-        if {$hold ne "" && $hold < $target} {
-            lappend remaining [list [lindex $entry 0] $hold [get_property $pin slack_max]]
-        }
-    }
-    set endpoints $remaining
+    set endpoints [hold_endpoints $target]
     puts [format "eco: %d launch cells swapped to RVT, %d endpoints still under %.1f ps, hold %.1f ps at FF" \
         $swapped [llength $endpoints] $target [sta::worst_slack -min -scene FF]]
 }
+
+# Swaps alone leave every wire in place. They come before the incremental global route, which would take
+# the swapped cells' nets as changed and drop their wires.
+if {[sta::worst_slack -max -scene SS] >= 0 && ![llength $endpoints]} {
+    write_db $build/5_4_eco.odb
+    puts "eco: threshold swaps only, database written with its routes"
+    exit
+}
+
+# The routes are changed incrementally from here
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# Repair setup by sizing alone. Sizing and hold buffers use LVT and RVT only, so the SLVT share does not
+# grow.
+set_dont_use {*_SL}
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+puts [format "eco: cells sized, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+set endpoints [hold_endpoints $target]
 
 # Put a chain of RVT buffers, about step ps each at FF, in front of each such endpoint, where its setup
 # slack allows
