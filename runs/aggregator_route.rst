@@ -370,3 +370,90 @@ Next steps for the top
   local wiring of 52 event counters and two snapshot banks.
 - Keep the top's routes off the normalizers' side edges on M6.
 - Run the top's detailed route alone on the machine, or with fewer threads.
+
+Fourth pass: detours, gated banks and the trunk
+-----------------------------------------------
+
+The third pass's routes were read again from its guides and its DEF before
+anything was changed.
+
+- CUGR left 7,227 nets over capacity after its maze stage. Its guides filled
+  about 470 horizontal tracks of the middle channel on average, against about
+  520 once a quarter of each layer is kept back, and sent long nets out of the
+  channel: up a gap between two normalizers, along the north strip and down
+  another gap. ``clock_trunk_4_out``, a 90 um segment, had 567 um of guides
+  that way.
+- Of the 4,341 hold buffers after the tree, most sat on bulk copies into
+  clock-gated banks: the event counters into the snapshot bank and the
+  register file into the send buffer. Leaf balance at SS had delayed those
+  gated leaves up to its target, and at FF they then came 20 to 45 ps after
+  their sources::
+
+      u_event_counters.g_single[34].count[2] to u_snapshot_capture.snapshot_counters[1090], FF: -12.7 ps,
+      of which 21.0 ps is the balance buffer clock_balance_clk_core_187 on the capture leaf
+
+Four changes followed (commit 0c2601b):
+
+- Leaf balance leaves every leaf below a clock gate as the tree builder made
+  it. Hold buffers after the tree fell from 4,341 to 1,814 and the top from
+  39,109 to 36,145 cells.
+- Global route keeps back 35% of M2, 25% of M3, 15% of M4 and M5 and 10% of
+  M6 and M7, in place of a quarter of each layer.
+- The trunk's guides are laid straight after global route, along M6 and up
+  or down M7, three gcells wide.
+- Routing obstructions cover the strips along the partitions' sides that
+  their abstracts leave open, where the third pass left its 16 M6 shorts.
+
+This run used the partitions' routed views of the third build
+(normalizer 259.3 ps, merge 299.1 ps of latency). CUGR's overflow fell as
+below, and the detailed route ended clean after 30 rounds in 61 minutes,
+peaking at 19.8 GB::
+
+    20571 3224 2551 574 301 211 178 134 123 61 29 10 10 17 10 2 2 3 2 2 2 1 1 1 1 1 1 1 1 1 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass
+     - Fourth pass
+   * - Nets over capacity after CUGR's maze stage
+     - 7,227
+     - 4,448
+   * - CUGR wire overflow
+     - 1,340
+     - 816
+   * - Detailed route violations
+     - 16 after 40 rounds
+     - 0 after 30 rounds
+   * - Routed wire, M2 to M7
+     - 500,400 um
+     - 464,700 um
+   * - Setup at SS, extracted, ``func``
+     - -3,205.5 ps
+     - -1,235.9 ps (TNS -83,821.5 ps)
+   * - Hold at FF, extracted, ``func``
+     - -680.1 ps
+     - -124.5 ps
+   * - Slew violations
+     - 728
+     - 422
+   * - Partition clock pins at SS, extracted
+     - 276.0 to 938.1 ps
+     - 223.3 (merge), 247.8 to 280.1 ps
+
+The normalizers' clock pins now lie within 33 ps of one another, and the merge's 24 ps ahead of the first. The
+worst setup paths still came from detours, now of buffered nets rather than
+of the trunk. ``u_normalizer_3`` ``event_late[2]`` reaches its counter
+through ``place3602``, whose output net (100 um from driver to loads) took
+518 um of wire up the gap east of ``u_normalizer_2``, along the north strip
+and down over its west edge::
+
+    u_normalizer_3/event_late[2] (normalizer)   489.5 ps, 87.9 fF
+    place3602/Y (BUFx3_ASAP7_75t_R)             985.4 ps, 57.3 fF
+    ... u_event_counters.g_single[30].count[31] -1183.7 ps slack at SS
+
+The worst hold path was a clock of the same kind: the send buffer's gated
+branch of ``hclk`` reached its registers at 377.6 ps at FF against 228.6 ps
+for the register file, through clock nets that CUGR had routed among the
+signals (``clkbuf_3_6_0_u_config_sender.buffer_clock`` driving 50 fF).

@@ -289,3 +289,97 @@ violations::
      - -2.0 / -7.5
      - 0
      - 66,726
+
+Fourth build: scan restitched along the clock leaves
+----------------------------------------------------
+
+The normalizer filled 53.6% of its core against 52%, and 9,212 of its cells
+were hold buffers from the repair after the tree. 5,420 of them sat in front
+of scan inputs. On the built tree, 7,089 of the 8,393 hops of its placed
+chains joined flops of two different clock leaves, and 4,087 of those came
+under the 10 ps hold margin at FF; no hop within one leaf did::
+
+    ALL: same-leaf hops 1304, under margin 0 (sum 0 ps); cross-leaf 7089, under margin 4087 (sum 47379 ps)
+
+The top's restitch by clock leaf (``runs/aggregator_route.rst``, "Scan
+restitch after the tree") now serves the partitions as well
+(``flow/common/restitch.tcl``, called at the start of the repair after the
+tree). Each chain keeps its flops and its ends, its flops are grouped by clock
+leaf, and the groups keep the order of the placed stitch::
+
+    restitch: before restitch, 2132 scan inputs miss hold at FF, total -16101.1 ps, 4087 under the 10 ps margin
+    restitch: after restitch, 28 scan inputs miss hold at FF, total -99.8 ps, 261 under the 10 ps margin
+
+Both partitions were rebuilt from the tree on commit ffa658f. The trees are
+the same as before (the tree stage is unchanged), so their latencies and
+boundary timing stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Normalizer, third build
+     - Normalizer, fourth build
+     - Merge, third build
+     - Merge, fourth build
+   * - Hold buffers after the tree
+     - 9,212
+     - 4,366
+     - 6,159
+     - 854
+   * - Cells after the tree
+     - 66,726 (routed)
+     - 61,661
+     - 47,096 (routed)
+     - 41,683
+   * - SLVT share
+     - 21.1%
+     - 21.1%
+     - 25.8%
+     - 27.9%
+   * - Detailed route
+     - 0 violations
+     - 0 violations, 21 rounds
+     - 0 violations
+     - 0 violations, 21 rounds
+   * - Setup SS / hold SS / hold FF on the routed wires
+     - +5.9 / -2.0 / -7.5 ps
+     - +16.3 / +14.3 / -2.4 ps
+     - +49.1 / +11.0 / -0.5 ps
+     - +54.3 / +10.7 / +0.5 ps
+
+The merge's SLVT share rose to 27.9% because 5,300 fewer RVT and LVT hold
+buffers count in the total. Its limit is 28%.
+
+Route repair and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new route repair stage (``flow/common/route_eco.tcl``) reads the filled
+database with its parasitics extracted in a session of its own. Its first
+form added hold buffers and routed the changed nets among the kept wires, but
+the router, given the routed wires back from the database, met 136
+violations in its first round with no net changed, and 321 remained after
+two rounds on the normalizer. It now swaps the launching cell of each short
+hold path to its RVT twin first, which keeps every wire, and adds buffers
+only where swaps do not reach the 3 ps target, routing every net again from
+its guides in that case. The first swap run also showed that the incremental
+global route drops the wires of the swapped cells' nets (38 nets of the
+normalizer unrouted, -10.4 ps of hold at FF on the final extraction), so the
+swaps now come before it::
+
+    eco: u_multiply_add/result_time[18]$_DFF_P_/SI, hold -2.4 ps, launch u_servo/rate_sum\[16\]$_DFF_P_ swapped from L to RVT
+    eco: 8 launch cells swapped to RVT, 0 endpoints still under 3.0 ps, hold 3.2 ps at FF
+    eco: threshold swaps only, database written with its routes
+
+The merge needed two swaps (hold +0.5 to +3.9 ps at FF). Both partitions'
+final databases, views, GDS and pictures were then written from the repaired
+databases by hand, with the flow's own scripts, and ``signoff run`` ran on
+each::
+
+    level normalizer mode func setup_SS_ps 16.3 tns_SS_ps 0.0 hold_SS_ps 14.3 setup_FF_ps 138.3 tns_FF_ps 0.0 hold_FF_ps 3.2 slew_violations 0 cap_violations 0 ... cells 61661 slvt_pct 21.1 area_um2 10867
+    level merge mode func setup_SS_ps 54.3 tns_SS_ps 0.0 hold_SS_ps 10.7 setup_FF_ps 199.2 tns_FF_ps 0.0 hold_FF_ps 3.9 slew_violations 0 cap_violations 0 ... cells 41683 slvt_pct 27.9 area_um2 6838
+    SIGNOFF FAIL normalizer (not signed off): 25 passed; failed: slack; open: ir
+
+The normalizer's one failed check is its pending row for slack, which has
+nothing left to cover: every slack item passes. The row is removed. Its drop
+stays open (``normalizer:ir`` in ``signoff/pending``).

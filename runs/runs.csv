@@ -72,3 +72,13 @@ aggregator,global route by CUGR (estimates not the wires' own; wire overflow),-4
 aggregator,detailed route (40 rounds),,,,,16,,39109,59614aa,aggregator_route.rst
 aggregator,routed and extracted (final),-3205.5,-811175.6,-680.1,,16,105637,39109,59614aa,aggregator_route.rst
 normalizer,routed and extracted (final),5.9,0.0,-7.5,0,0,11237,66726,6670245,partition_routing.rst
+aggregator,tree repaired (gated leaves keep their arrival),7.0,0.0,-0.1,,,,36145,0c2601b,aggregator_route.rst
+aggregator,global route by CUGR (estimates; wire overflow),-2034.0,-372864.4,-523.0,816,,,36145,0c2601b,aggregator_route.rst
+aggregator,detailed route (30 rounds),,,,,0,,36145,0c2601b,aggregator_route.rst
+aggregator,routed and extracted (filled; func),-1235.9,-83821.5,-124.5,,0,,36145,0c2601b,aggregator_route.rst
+normalizer,tree repaired (scan restitched by leaf),16.6,0.0,8.2,,,,61661,ffa658f,partition_routing.rst
+normalizer,global route,-9.9,,-1.2,0,,,61661,ffa658f,partition_routing.rst
+normalizer,routed and extracted (route repair: 8 threshold swaps; final),16.3,0.0,3.2,0,0,10867,61661,8756f9d,partition_routing.rst
+merge,tree repaired (scan restitched by leaf),28.5,0.0,8.3,,,,41683,ffa658f,partition_routing.rst
+merge,global route,3.9,,2.2,0,,,41683,ffa658f,partition_routing.rst
+merge,routed and extracted (route repair: 2 threshold swaps; final),54.3,0.0,3.9,0,0,6838,41683,8756f9d,partition_routing.rst

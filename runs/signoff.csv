@@ -18,16 +18,16 @@ merge,wire_length_um,265153
 normalizer,bench_arrival_window_end_ns,8771
 normalizer,bench_arrival_window_start_ns,4508
 normalizer,bench_merge_records_per_kcycle,1000
-normalizer,cell_area_um2,8882.97
+normalizer,cell_area_um2,8513.82
 normalizer,core_area_um2,20965.3
 normalizer,die_area_um2,21182.8
 normalizer,excepted_endpoints,8
 normalizer,exceptions,4
-normalizer,hold_slack_ns,-0.007456
+normalizer,hold_slack_ns,0.003186
 normalizer,max_delays_ns,3.32
 normalizer,period_ns,1.06667
-normalizer,power_mw,67.4231
-normalizer,setup_slack_ns,0.005938
+normalizer,power_mw,67.2298
+normalizer,setup_slack_ns,0.016334
 normalizer,synth_cells,56901
 normalizer,timed_endpoints,35842
-normalizer,wire_length_um,405418
+normalizer,wire_length_um,387446
