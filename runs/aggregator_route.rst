@@ -457,3 +457,87 @@ The worst hold path was a clock of the same kind: the send buffer's gated
 branch of ``hclk`` reached its registers at 377.6 ps at FF against 228.6 ps
 for the register file, through clock nets that CUGR had routed among the
 signals (``clkbuf_3_6_0_u_config_sender.buffer_clock`` driving 50 fF).
+
+Fifth pass: gaps closed, clock nets routed alone, events registered
+-------------------------------------------------------------------
+
+Three changes followed from the fourth pass's paths:
+
+- The gaps beside the normalizers and M7 over them are closed to the top's
+  wires from a micrometre above the normalizers' south edges (commit 40059d4),
+  and the clock nets are routed alone by CUGR in a session of their own,
+  whose guides they keep through the full route. On the fourth pass's
+  netlist no guide entered a gap any more, and CUGR's clock guides were 11%
+  shorter in all.
+- The 50 event lines are registered beside their counters (commit 56190f3,
+  RTL), so the paths from the normalizers' event outputs are wire alone.
+- The tree and everything after it ran again from the new synthesis.
+
+The pass used the third build's partition views for the tree and repair
+(the fourth build's trees are the same), and the fourth build's views for
+its final timing and sign-off. CUGR's wire overflow rose from 816 to 2,522,
+since the long nets now stay in the channels. The detailed route stopped at
+its 40 rounds with 20 violations::
+
+    22861 4234 3215 404 101 43 36 36 27 26 26 26 26 26 30 27 27 27 25 25 25 25 26 26 24 24 24 24 24 24 24 24 20 20 20 20 20 20
+
+Nineteen are shorts against the gaps' closure at its lower edge
+(y 54.19 um), where the placer had put cells on the gaps' lowest rows, and
+one is an M3 spacing between VSS and ``net960``. The floorplan now keeps cells
+out of the gaps (commit 374f0bf), for the next run.
+
+Two attempts at this route were stopped by the machine running out of
+memory (``Out of memory: Killed process ... openroad.bin``, 27 GB and 22 GB
+resident), each beside a partition's detailed route or sign-off run. The
+third ran alone and took 69 minutes, peaking at 30.7 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``func``, extracted)
+     - Fourth pass
+     - Fifth pass
+   * - Setup at SS
+     - -1,235.9 ps (TNS -82,626.2 ps)
+     - -449.9 ps (TNS -7,813.9 ps)
+   * - Hold at FF
+     - -124.5 ps
+     - -28.2 ps
+   * - Slew and capacitance violations
+     - 421 and 1
+     - 805 and 3
+   * - Top registers at SS, mean and largest
+     - 518.2 and 561.6 ps
+     - 498.5 and 519.1 ps
+   * - Normalizer clock pins at SS
+     - 248.5 to 280.8 ps
+     - 246.1 to 277.7 ps
+   * - Cells
+     - 36,145
+     - 36,887
+
+The worst setup paths are now the AHB-Lite read, from ``haddr`` through the
+register file's read multiplexer over 1,855 bits of registers and snapshot
+copies, which spread along both channels, to ``hrdata`` (-449.9 ps). In
+``clk_core`` the worst is -131.5 ps, from
+``u_config_receiver.config_address[0]`` to ``u_normalizer_0``. The worst hold
+paths run from ``scan_in`` pins and the top's registers into the
+partitions' pins (-28.6 ps at FF in sign-off).
+
+Sign-off on this pass (without DRC, mutants and coverage, which CI and a run
+of its own cover) passes placement, structure, design, crossings,
+equivalence, the bench, macros, RTL, parasitics, corners, gate-level
+simulation, power, constraints, exceptions and the grid. LVS is clean. It
+fails on slack, clock-pin slew (87.8 ps at TT on 84 pins of the gated
+snapshot bank), electrical (805 slew and 3 capacitance misses) and the
+router's 20 violations. The route repair stage was not run on the top in
+this pass, for want of time for its full route.
+
+Next steps for the top:
+
+- Run the floorplan with the gaps' placement blockages and route again.
+- Bring the read multiplexer together: keep the snapshot copies and the
+  register file in one stretch of the south channel, or split the read
+  across the address and data phases.
+- Run the route repair stage on the top, whose hold misses need buffers and
+  therefore a full route from the guides.

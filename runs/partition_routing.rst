@@ -383,3 +383,7 @@ each::
 The normalizer's one failed check is its pending row for slack, which has
 nothing left to cover: every slack item passes. The row is removed. Its drop
 stays open (``normalizer:ir`` in ``signoff/pending``).
+
+With the row removed, the merge's sign-off run passes::
+
+    SIGNOFF PASS merge: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

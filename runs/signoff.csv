@@ -2,19 +2,19 @@ name,figure,value
 merge,bench_arrival_window_end_ns,8771
 merge,bench_arrival_window_start_ns,4508
 merge,bench_merge_records_per_kcycle,1000
-merge,cell_area_um2,7194.06
+merge,cell_area_um2,6799.54
 merge,core_area_um2,14652.1
 merge,die_area_um2,14951.4
 merge,excepted_endpoints,8
 merge,exceptions,4
-merge,hold_slack_ns,-0.000452
+merge,hold_slack_ns,0.003893
 merge,max_delays_ns,3.32
 merge,period_ns,1.06667
-merge,power_mw,9.60204
-merge,setup_slack_ns,0.049136
+merge,power_mw,9.54491
+merge,setup_slack_ns,0.054346
 merge,synth_cells,38197
 merge,timed_endpoints,42890
-merge,wire_length_um,265153
+merge,wire_length_um,243061
 normalizer,bench_arrival_window_end_ns,8771
 normalizer,bench_arrival_window_start_ns,4508
 normalizer,bench_merge_records_per_kcycle,1000

@@ -63,14 +63,37 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
 
-# Require parasitics on every driven net
+# Require parasitics on every driven net that has a load. Drivers without a load have no wire to extract:
+# unused register file outputs, tie cells and unread input ports.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts [string trim $annotation]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "no parasitic annotation report"
 }
-if {$unannotated > 0} {
-    fail "$unannotated drivers without parasitics"
+set loaded 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set object [get_pins -quiet $name]
+    if {$object ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
+        fail "unannotated driver $name is neither a pin nor a port"
+    }
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                     [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    if {$loads > 0} {
+        incr loaded
+        puts "flat: $name drives $loads loads without parasitics"
+    } else {
+        incr unloaded
+    }
+}
+puts "flat: $unannotated unannotated drivers, $unloaded of them without a load"
+if {$loaded > 0} {
+    fail "$loaded drivers with loads but without parasitics"
 }

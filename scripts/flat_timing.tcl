@@ -16,7 +16,8 @@ proc judge {what delay pins} {
         set failed 1
         return
     }
-    set slack [get_property [lindex $paths 0] slack]
+    # One path comes back for each path group; the worst of them is judged
+    set slack [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
     set verdict [expr {$slack >= 0 ? "pass" : "FAIL"}]
     if {$slack < 0} {
         set failed 1

@@ -97,70 +97,50 @@ scheme = "qualified"
 from = ["u_snapshot_capture.snapshot_counters", "u_snapshot_capture.snapshot_status", "u_snapshot_capture.snapshot_locked"]
 reason = "held from the last word's capture until the next request, and copied under the synchronized acknowledge"
 
-# The chip's bumps on M9, a 50 um grid for each rail with VSS 25 um east of VDD. Each bump feeds the strap
-# under its 16 um pad, taken as three points 8 um apart.
+# The chip's bumps on M9, on a 50 um grid for each rail, each where an M9 strap of its rail crosses an M8
+# strap of the same rail: VDD at (49.2 + 50i, 49.2 + 50j) um and VSS 25 um west and south of it. Each bump
+# feeds the strap under its 16 um pad, taken as up to three points 8 um apart on that strap.
 [power]
 sources.VDD = [
-    ["M9", 25, 17], ["M9", 25, 25], ["M9", 25, 33], ["M9", 25, 67], ["M9", 25, 75], ["M9", 25, 83],
-    ["M9", 25, 117], ["M9", 25, 125], ["M9", 25, 133], ["M9", 25, 167], ["M9", 25, 175], ["M9", 25, 183],
-    ["M9", 25, 217], ["M9", 25, 225], ["M9", 25, 233],
-    ["M9", 75, 17], ["M9", 75, 25], ["M9", 75, 33], ["M9", 75, 67], ["M9", 75, 75], ["M9", 75, 83],
-    ["M9", 75, 117], ["M9", 75, 125], ["M9", 75, 133], ["M9", 75, 167], ["M9", 75, 175], ["M9", 75, 183],
-    ["M9", 75, 217], ["M9", 75, 225], ["M9", 75, 233],
-    ["M9", 125, 17], ["M9", 125, 25], ["M9", 125, 33], ["M9", 125, 67], ["M9", 125, 75], ["M9", 125, 83],
-    ["M9", 125, 117], ["M9", 125, 125], ["M9", 125, 133], ["M9", 125, 167], ["M9", 125, 175], ["M9", 125, 183],
-    ["M9", 125, 217], ["M9", 125, 225], ["M9", 125, 233],
-    ["M9", 175, 17], ["M9", 175, 25], ["M9", 175, 33], ["M9", 175, 67], ["M9", 175, 75], ["M9", 175, 83],
-    ["M9", 175, 117], ["M9", 175, 125], ["M9", 175, 133], ["M9", 175, 167], ["M9", 175, 175], ["M9", 175, 183],
-    ["M9", 175, 217], ["M9", 175, 225], ["M9", 175, 233],
-    ["M9", 225, 17], ["M9", 225, 25], ["M9", 225, 33], ["M9", 225, 67], ["M9", 225, 75], ["M9", 225, 83],
-    ["M9", 225, 117], ["M9", 225, 125], ["M9", 225, 133], ["M9", 225, 167], ["M9", 225, 175], ["M9", 225, 183],
-    ["M9", 225, 217], ["M9", 225, 225], ["M9", 225, 233],
-    ["M9", 275, 17], ["M9", 275, 25], ["M9", 275, 33], ["M9", 275, 67], ["M9", 275, 75], ["M9", 275, 83],
-    ["M9", 275, 117], ["M9", 275, 125], ["M9", 275, 133], ["M9", 275, 167], ["M9", 275, 175], ["M9", 275, 183],
-    ["M9", 275, 217], ["M9", 275, 225], ["M9", 275, 233],
-    ["M9", 325, 17], ["M9", 325, 25], ["M9", 325, 33], ["M9", 325, 67], ["M9", 325, 75], ["M9", 325, 83],
-    ["M9", 325, 117], ["M9", 325, 125], ["M9", 325, 133], ["M9", 325, 167], ["M9", 325, 175], ["M9", 325, 183],
-    ["M9", 325, 217], ["M9", 325, 225], ["M9", 325, 233],
-    ["M9", 375, 17], ["M9", 375, 25], ["M9", 375, 33], ["M9", 375, 67], ["M9", 375, 75], ["M9", 375, 83],
-    ["M9", 375, 117], ["M9", 375, 125], ["M9", 375, 133], ["M9", 375, 167], ["M9", 375, 175], ["M9", 375, 183],
-    ["M9", 375, 217], ["M9", 375, 225], ["M9", 375, 233],
-    ["M9", 425, 17], ["M9", 425, 25], ["M9", 425, 33], ["M9", 425, 67], ["M9", 425, 75], ["M9", 425, 83],
-    ["M9", 425, 117], ["M9", 425, 125], ["M9", 425, 133], ["M9", 425, 167], ["M9", 425, 175], ["M9", 425, 183],
-    ["M9", 425, 217], ["M9", 425, 225], ["M9", 425, 233],
-    ["M9", 475, 17], ["M9", 475, 25], ["M9", 475, 33], ["M9", 475, 67], ["M9", 475, 75], ["M9", 475, 83],
-    ["M9", 475, 117], ["M9", 475, 125], ["M9", 475, 133], ["M9", 475, 167], ["M9", 475, 175], ["M9", 475, 183],
-    ["M9", 475, 217], ["M9", 475, 225], ["M9", 475, 233],
+    ["M9", 49.2, 49.2], ["M9", 49.2, 57.2], ["M9", 49.2, 91.2], ["M9", 49.2, 99.2], ["M9", 49.2, 107.2], ["M9", 49.2, 141.2],
+    ["M9", 49.2, 149.2], ["M9", 49.2, 157.2], ["M9", 49.2, 191.2], ["M9", 49.2, 199.2], ["M9", 99.2, 49.2], ["M9", 99.2, 57.2],
+    ["M9", 99.2, 91.2], ["M9", 99.2, 99.2], ["M9", 99.2, 107.2], ["M9", 99.2, 141.2], ["M9", 99.2, 149.2], ["M9", 99.2, 157.2],
+    ["M9", 99.2, 191.2], ["M9", 99.2, 199.2], ["M9", 149.2, 49.2], ["M9", 149.2, 57.2], ["M9", 149.2, 91.2], ["M9", 149.2, 99.2],
+    ["M9", 149.2, 107.2], ["M9", 149.2, 141.2], ["M9", 149.2, 149.2], ["M9", 149.2, 157.2], ["M9", 149.2, 191.2], ["M9", 149.2, 199.2],
+    ["M9", 199.2, 49.2], ["M9", 199.2, 57.2], ["M9", 199.2, 91.2], ["M9", 199.2, 99.2], ["M9", 199.2, 107.2], ["M9", 199.2, 141.2],
+    ["M9", 199.2, 149.2], ["M9", 199.2, 157.2], ["M9", 199.2, 191.2], ["M9", 199.2, 199.2], ["M9", 249.2, 49.2], ["M9", 249.2, 57.2],
+    ["M9", 249.2, 91.2], ["M9", 249.2, 99.2], ["M9", 249.2, 107.2], ["M9", 249.2, 141.2], ["M9", 249.2, 149.2], ["M9", 249.2, 157.2],
+    ["M9", 249.2, 191.2], ["M9", 249.2, 199.2], ["M9", 299.2, 49.2], ["M9", 299.2, 57.2], ["M9", 299.2, 91.2], ["M9", 299.2, 99.2],
+    ["M9", 299.2, 107.2], ["M9", 299.2, 141.2], ["M9", 299.2, 149.2], ["M9", 299.2, 157.2], ["M9", 299.2, 191.2], ["M9", 299.2, 199.2],
+    ["M9", 349.2, 49.2], ["M9", 349.2, 57.2], ["M9", 349.2, 91.2], ["M9", 349.2, 99.2], ["M9", 349.2, 107.2], ["M9", 349.2, 141.2],
+    ["M9", 349.2, 149.2], ["M9", 349.2, 157.2], ["M9", 349.2, 191.2], ["M9", 349.2, 199.2], ["M9", 399.2, 49.2], ["M9", 399.2, 57.2],
+    ["M9", 399.2, 91.2], ["M9", 399.2, 99.2], ["M9", 399.2, 107.2], ["M9", 399.2, 141.2], ["M9", 399.2, 149.2], ["M9", 399.2, 157.2],
+    ["M9", 399.2, 191.2], ["M9", 399.2, 199.2], ["M9", 449.2, 49.2], ["M9", 449.2, 57.2], ["M9", 449.2, 91.2], ["M9", 449.2, 99.2],
+    ["M9", 449.2, 107.2], ["M9", 449.2, 141.2], ["M9", 449.2, 149.2], ["M9", 449.2, 157.2], ["M9", 449.2, 191.2], ["M9", 449.2, 199.2],
+    ["M9", 499.2, 49.2], ["M9", 499.2, 57.2], ["M9", 499.2, 91.2], ["M9", 499.2, 99.2], ["M9", 499.2, 107.2], ["M9", 499.2, 141.2],
+    ["M9", 499.2, 149.2], ["M9", 499.2, 157.2], ["M9", 499.2, 191.2], ["M9", 499.2, 199.2]
 ]
 sources.VSS = [
-    ["M9", 50, 17], ["M9", 50, 25], ["M9", 50, 33], ["M9", 50, 67], ["M9", 50, 75], ["M9", 50, 83],
-    ["M9", 50, 117], ["M9", 50, 125], ["M9", 50, 133], ["M9", 50, 167], ["M9", 50, 175], ["M9", 50, 183],
-    ["M9", 50, 217], ["M9", 50, 225], ["M9", 50, 233],
-    ["M9", 100, 17], ["M9", 100, 25], ["M9", 100, 33], ["M9", 100, 67], ["M9", 100, 75], ["M9", 100, 83],
-    ["M9", 100, 117], ["M9", 100, 125], ["M9", 100, 133], ["M9", 100, 167], ["M9", 100, 175], ["M9", 100, 183],
-    ["M9", 100, 217], ["M9", 100, 225], ["M9", 100, 233],
-    ["M9", 150, 17], ["M9", 150, 25], ["M9", 150, 33], ["M9", 150, 67], ["M9", 150, 75], ["M9", 150, 83],
-    ["M9", 150, 117], ["M9", 150, 125], ["M9", 150, 133], ["M9", 150, 167], ["M9", 150, 175], ["M9", 150, 183],
-    ["M9", 150, 217], ["M9", 150, 225], ["M9", 150, 233],
-    ["M9", 200, 17], ["M9", 200, 25], ["M9", 200, 33], ["M9", 200, 67], ["M9", 200, 75], ["M9", 200, 83],
-    ["M9", 200, 117], ["M9", 200, 125], ["M9", 200, 133], ["M9", 200, 167], ["M9", 200, 175], ["M9", 200, 183],
-    ["M9", 200, 217], ["M9", 200, 225], ["M9", 200, 233],
-    ["M9", 250, 17], ["M9", 250, 25], ["M9", 250, 33], ["M9", 250, 67], ["M9", 250, 75], ["M9", 250, 83],
-    ["M9", 250, 117], ["M9", 250, 125], ["M9", 250, 133], ["M9", 250, 167], ["M9", 250, 175], ["M9", 250, 183],
-    ["M9", 250, 217], ["M9", 250, 225], ["M9", 250, 233],
-    ["M9", 300, 17], ["M9", 300, 25], ["M9", 300, 33], ["M9", 300, 67], ["M9", 300, 75], ["M9", 300, 83],
-    ["M9", 300, 117], ["M9", 300, 125], ["M9", 300, 133], ["M9", 300, 167], ["M9", 300, 175], ["M9", 300, 183],
-    ["M9", 300, 217], ["M9", 300, 225], ["M9", 300, 233],
-    ["M9", 350, 17], ["M9", 350, 25], ["M9", 350, 33], ["M9", 350, 67], ["M9", 350, 75], ["M9", 350, 83],
-    ["M9", 350, 117], ["M9", 350, 125], ["M9", 350, 133], ["M9", 350, 167], ["M9", 350, 175], ["M9", 350, 183],
-    ["M9", 350, 217], ["M9", 350, 225], ["M9", 350, 233],
-    ["M9", 400, 17], ["M9", 400, 25], ["M9", 400, 33], ["M9", 400, 67], ["M9", 400, 75], ["M9", 400, 83],
-    ["M9", 400, 117], ["M9", 400, 125], ["M9", 400, 133], ["M9", 400, 167], ["M9", 400, 175], ["M9", 400, 183],
-    ["M9", 400, 217], ["M9", 400, 225], ["M9", 400, 233],
-    ["M9", 450, 17], ["M9", 450, 25], ["M9", 450, 33], ["M9", 450, 67], ["M9", 450, 75], ["M9", 450, 83],
-    ["M9", 450, 117], ["M9", 450, 125], ["M9", 450, 133], ["M9", 450, 167], ["M9", 450, 175], ["M9", 450, 183],
-    ["M9", 450, 217], ["M9", 450, 225], ["M9", 450, 233],
-    ["M9", 500, 17], ["M9", 500, 25], ["M9", 500, 33], ["M9", 500, 67], ["M9", 500, 75], ["M9", 500, 83],
-    ["M9", 500, 117], ["M9", 500, 125], ["M9", 500, 133], ["M9", 500, 167], ["M9", 500, 175], ["M9", 500, 183],
-    ["M9", 500, 217], ["M9", 500, 225], ["M9", 500, 233],
+    ["M9", 24.2, 24.2], ["M9", 24.2, 32.2], ["M9", 24.2, 66.2], ["M9", 24.2, 74.2], ["M9", 24.2, 82.2], ["M9", 24.2, 116.2],
+    ["M9", 24.2, 124.2], ["M9", 24.2, 132.2], ["M9", 24.2, 166.2], ["M9", 24.2, 174.2], ["M9", 24.2, 182.2], ["M9", 24.2, 216.2],
+    ["M9", 24.2, 224.2], ["M9", 74.2, 24.2], ["M9", 74.2, 32.2], ["M9", 74.2, 66.2], ["M9", 74.2, 74.2], ["M9", 74.2, 82.2],
+    ["M9", 74.2, 116.2], ["M9", 74.2, 124.2], ["M9", 74.2, 132.2], ["M9", 74.2, 166.2], ["M9", 74.2, 174.2], ["M9", 74.2, 182.2],
+    ["M9", 74.2, 216.2], ["M9", 74.2, 224.2], ["M9", 124.2, 24.2], ["M9", 124.2, 32.2], ["M9", 124.2, 66.2], ["M9", 124.2, 74.2],
+    ["M9", 124.2, 82.2], ["M9", 124.2, 116.2], ["M9", 124.2, 124.2], ["M9", 124.2, 132.2], ["M9", 124.2, 166.2], ["M9", 124.2, 174.2],
+    ["M9", 124.2, 182.2], ["M9", 124.2, 216.2], ["M9", 124.2, 224.2], ["M9", 174.2, 24.2], ["M9", 174.2, 32.2], ["M9", 174.2, 66.2],
+    ["M9", 174.2, 74.2], ["M9", 174.2, 82.2], ["M9", 174.2, 116.2], ["M9", 174.2, 124.2], ["M9", 174.2, 132.2], ["M9", 174.2, 166.2],
+    ["M9", 174.2, 174.2], ["M9", 174.2, 182.2], ["M9", 174.2, 216.2], ["M9", 174.2, 224.2], ["M9", 224.2, 24.2], ["M9", 224.2, 32.2],
+    ["M9", 224.2, 66.2], ["M9", 224.2, 74.2], ["M9", 224.2, 82.2], ["M9", 224.2, 116.2], ["M9", 224.2, 124.2], ["M9", 224.2, 132.2],
+    ["M9", 224.2, 166.2], ["M9", 224.2, 174.2], ["M9", 224.2, 182.2], ["M9", 224.2, 216.2], ["M9", 224.2, 224.2], ["M9", 274.2, 24.2],
+    ["M9", 274.2, 32.2], ["M9", 274.2, 66.2], ["M9", 274.2, 74.2], ["M9", 274.2, 82.2], ["M9", 274.2, 116.2], ["M9", 274.2, 124.2],
+    ["M9", 274.2, 132.2], ["M9", 274.2, 166.2], ["M9", 274.2, 174.2], ["M9", 274.2, 182.2], ["M9", 274.2, 216.2], ["M9", 274.2, 224.2],
+    ["M9", 324.2, 24.2], ["M9", 324.2, 32.2], ["M9", 324.2, 66.2], ["M9", 324.2, 74.2], ["M9", 324.2, 82.2], ["M9", 324.2, 116.2],
+    ["M9", 324.2, 124.2], ["M9", 324.2, 132.2], ["M9", 324.2, 166.2], ["M9", 324.2, 174.2], ["M9", 324.2, 182.2], ["M9", 324.2, 216.2],
+    ["M9", 324.2, 224.2], ["M9", 374.2, 24.2], ["M9", 374.2, 32.2], ["M9", 374.2, 66.2], ["M9", 374.2, 74.2], ["M9", 374.2, 82.2],
+    ["M9", 374.2, 116.2], ["M9", 374.2, 124.2], ["M9", 374.2, 132.2], ["M9", 374.2, 166.2], ["M9", 374.2, 174.2], ["M9", 374.2, 182.2],
+    ["M9", 374.2, 216.2], ["M9", 374.2, 224.2], ["M9", 424.2, 24.2], ["M9", 424.2, 32.2], ["M9", 424.2, 66.2], ["M9", 424.2, 74.2],
+    ["M9", 424.2, 82.2], ["M9", 424.2, 116.2], ["M9", 424.2, 124.2], ["M9", 424.2, 132.2], ["M9", 424.2, 166.2], ["M9", 424.2, 174.2],
+    ["M9", 424.2, 182.2], ["M9", 424.2, 216.2], ["M9", 424.2, 224.2], ["M9", 474.2, 24.2], ["M9", 474.2, 32.2], ["M9", 474.2, 66.2],
+    ["M9", 474.2, 74.2], ["M9", 474.2, 82.2], ["M9", 474.2, 116.2], ["M9", 474.2, 124.2], ["M9", 474.2, 132.2], ["M9", 474.2, 166.2],
+    ["M9", 474.2, 174.2], ["M9", 474.2, 182.2], ["M9", 474.2, 216.2], ["M9", 474.2, 224.2]
 ]
