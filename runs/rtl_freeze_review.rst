@@ -1,22 +1,21 @@
 RTL freeze review
 =================
 
-The RTL is not frozen yet. The last change to ``rtl/`` is commit afb13ad,
-in which each of the servo's pending registers sums its own trim base and
-carried error, so that the sample's port selects only the clock gates. It was
-called for by the rebuilt normalizer's global route::
+The RTL is not frozen yet. The last change to ``rtl/`` is commit 56190f3,
+which registers the 50 single event lines beside their counters. It was
+called for by the top's fourth pass on its extracted routes::
 
-    grt: on global routes, setup -64.3 ps, hold -23.5 ps
-    sync_port_in[1] ... u_servo/place4092/Y (fanout 48) ... place4086 (50) ... place4085 (54) ... u_servo/pending[3].error[54]
+    u_normalizer_3/event_late[2] (normalizer)   489.5 ps, 87.9 fF
+    place3602/Y (BUFx3_ASAP7_75t_R)             985.4 ps, 57.3 fF
+    ... u_event_counters.g_single[30].count[31] -1183.7 ps slack at SS
 
-and the next global route of the same partition met setup within 5.4 ps.
-The bench passes its four items on it, and mutants and coverage pass. The top
-was routed in detail for the first time in this pass, and its extracted
-timing (-3,205.5 ps at SS) comes from routes that step through the 12 um
-middle channel on alternating layers (``runs/aggregator_route.rst``). Whether
-that needs the channel's logic (the event counters and the snapshot copies)
-to move or narrow, which would be an RTL change, is not decided, so the
-freeze waits for the top's next route.
+The top's bench passes its 14 items on it (1000 records per 1000 cycles),
+and its mutants pass. The fifth pass of the top still misses setup by
+449.7 ps at SS on the AHB-Lite read, from ``haddr`` through the register
+file's read multiplexer to ``hrdata`` (``runs/aggregator_route.rst``).
+Whether that needs the multiplexer's inputs gathered by placement or the read
+split across the address and data phases, which would change the RTL and the
+interface, is not decided, so the freeze waits for the top's next route.
 
 RTL changes that the runs call for
 ----------------------------------
@@ -95,8 +94,9 @@ mutants checks of every level.
 Die outline
 -----------
 
-The utilization targets give these outlines, which the routed partitions
-hold at 50% each (``report_design_area`` on the routed databases). They are
+The utilization targets give these outlines. The routed partitions of the
+fourth build fill them as the table gives (``scripts/check_floorplan.tcl`` on
+the routed databases). They are
 stated for the freeze and do not change with the configuration path:
 
 .. list-table::
@@ -109,16 +109,16 @@ stated for the freeze and do not change with the configuration path:
      - Utilization, routed
    * - ``aggregator`` (die)
      - 512.352
-     - 234.09
-     - 119,936
+     - 238.95
+     - 122,427
      - channels 11.88 um
    * - ``normalizer``
      - 119.232
      - 177.66
      - 21,183
-     - 50% (target 52%)
+     - 51.8% (target 52%)
    * - ``merge``
      - 508.032
      - 29.43
      - 14,951
-     - 50% (target 50%)
+     - 46.7% (target 50%)

@@ -76,16 +76,17 @@ set unloaded 0
 foreach line [split $annotation "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
-    set object [get_pins -quiet $name]
-    if {$object ne ""} {
-        set net [get_nets -quiet -of_objects $object]
-    } elseif {[get_ports -quiet $name] ne ""} {
+    if {[get_ports -quiet $name] ne ""} {
         set net [get_nets -quiet $name]
+    } elseif {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
     } else {
         fail "unannotated driver $name is neither a pin nor a port"
     }
-    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
-                     [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]}]
+    if {$net ne "" && [get_ports -quiet [get_full_name $net]] ne ""} {
+        incr loads [llength [get_ports -quiet [get_full_name $net] -filter "direction == output"]]
+    }
     if {$loads > 0} {
         incr loaded
         puts "flat: $name drives $loads loads without parasitics"

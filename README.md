@@ -14,51 +14,52 @@ and the routed top `runs/aggregator_routed.png`.
 
 ## Status
 
-**Nothing is signed off.** Every level now has a routed database and GDS from
-this pass. The merge, rebuilt with its leaf inputs budgeted at 50% outside and
-repair margins after the tree, routed with no violation and passes every
-sign-off check but one hold figure (-0.45 ps at FF on five scan-in paths).
-The normalizer was rebuilt for its capture budget (the capture inputs' hold
-now lies inside it), an RTL change at the servo's port decode (commit
-afb13ad) and spread capture pins. It routed with no violation and meets setup
-(+5.9 ps) with no slew miss. Its sign-off run passes every check but hold
-(-7.5 ps at FF) and IR drop (0.98% against the partition's 0.5%), and it now
-fills 53.6% of its core against 52%. The top, with its capture buffers fixed under
-their pins in a wider north strip, routed in detail to 16 violations (shorts
-on M6 at the normalizers' side edges), was filled, extracted and streamed, and
-meets the 595 ps insertion cap after the tree. Its extracted timing is far
-from met (-3,205.5 ps at SS), because CUGR's routes step through the 12 um
-middle channel on alternating layers (a 90 um trunk segment took 380 um of
-M5). Its first sign-off run, without DRC, passes placement, structure,
-equivalence, crossings, RTL, gate-level simulation, antenna, power and
-macros, and fails on those routes' timing and slew, the router's M6 shorts,
-and the capture buffers' unconnected supplies (`runs/aggregator_route.rst`). The RTL is
-not frozen (`runs/rtl_freeze_review.rst`). Every open item stands in
-`signoff/pending`.
+**The merge is signed off** (`SIGNOFF PASS merge`, 27 checks passed). The
+normalizer and the top are not. Both partitions were rebuilt in this pass with
+their scan chains restitched along the clock leaves after the tree, which
+took the normalizer's hold buffers from 9,212 to 4,366 and its core to 51.8%
+against 52%. Each routed with no violation, and the new route repair stage
+closed their last hold picoseconds by threshold swaps alone, with every wire
+kept. Sign-off on the normalizer passes every check but its IR drop (0.98%
+against the partition's 0.5%, a limit that reads as misstated, see
+`signoff/pending`); the merge passes every check. The top went through two passes. The
+fourth, with straight trunk guides, gated banks left at the tree's own
+arrival and a per-layer routing reserve, routed clean and took the extracted
+setup from -3,205.5 to -1,235.9 ps. The fifth closes the gaps beside the
+normalizers to the top's wires, routes the clock nets alone first and
+registers the event lines beside their counters (an RTL change). It stopped
+at 40 router rounds with 20 violations, 19 of them against the gaps' closure
+where cells sat on the gaps' lowest rows (now kept out by the floorplan), and
+on its extracted routes it misses setup by 449.9 ps at SS, on the AHB-Lite
+read multiplexer, and hold by 28.6 ps at FF. Its sign-off run finds LVS and
+the power grid clean. The route repair stage was not yet run on the top
+(`runs/aggregator_route.rst`). The RTL is not frozen
+(`runs/rtl_freeze_review.rst`). Every open item stands in `signoff/pending`.
 
 Figures come from `runs/runs.csv`, `runs/signoff.csv` and the records beside
-them. The merge's are from its sign-off run on the flow of commit 99e8e51,
-the normalizer's from its final reports on the flow of commit 6670245, and
-the top's from the flow of commit 59614aa, run on the rebuilt normalizer's
-early views and the previous merge's routed views.
+them. The partitions' are from their sign-off runs on the flow of commit
+8756f9d (route repair) over the rebuild of commit ffa658f. The top's are from
+its fifth pass (flow of commit 40059d4 with the RTL of commit 56190f3, placed
+and built on the third build's partition views), timed and run through `signoff` on the
+rebuilt partitions' views.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained merge rate | 1000 records per 1000 cycles | 1000 | bench run `workload` |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level, on RTL and on the routed partitions' netlists; coverage 98.8% / 98.6% (top), 97.9% / 97.3% (normalizer), 100% (merge) | `signoff` |
-| Normalizer setup / hold, routed | no negative slack | +5.9 ps at SS / -7.5 ps at FF (final reports) | `runs/partition_routing.rst` |
-| Merge setup / hold, routed | no negative slack | +49.1 ps at SS / -0.45 ps at FF (5 scan-in endpoints) | `signoff`, `runs/partition_routing.rst` |
-| Top setup / hold | no negative slack | +2.8 ps / +1.2 ps after the tree on placement estimates; -3,205.5 ps at SS / -680.1 ps at FF extracted from the routes | `runs/aggregator_route.rst` |
-| Top routing | no overflow, no router violation | CUGR: 1,430 wire overflow; detailed route of 40 rounds left 16 violations, all shorts on M6 at the normalizers' side edges | `runs/aggregator_route.rst` |
-| DRC and LVS | clean | merge and normalizer clean in this pass; top: LVS finds 2 supply shorts from the router's M6 shorts, DRC not run | `signoff` |
-| Clock insertion | at most 595 ps | the top's own registers at most 583.9 ps at SS after the tree; on the extracted routes the eastern normalizers' pins read 904.9 and 938.1 ps, from the detoured trunk | `runs/aggregator_route.rst` |
-| Skew across partitions | at most 100 ps | top registers 20 ps after the partitions' at SS after the tree; flat skew not measured | open |
-| Clock-pin slew at TT | at most 60 ps | the merge passes `signoff`'s clock checks in this pass, the normalizer in the previous build | `signoff` |
-| SLVT share | at most 28% | normalizer 21.1%, merge 25.8%, top 3.9%, flat 19.5% | `make slvt-share` |
-| Utilization | normalizer 52%, merge 50%, routed | normalizer 53.6% (over), merge 49.4% | `scripts/check_floorplan.tcl` |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level on RTL (CI) and on the routed partitions' netlists; normalizer mutants 90% / 90%, coverage 97.9% / 97.3% | `signoff` |
+| Normalizer setup / hold, routed | no negative slack | +16.3 ps at SS / +14.3 ps at SS and +3.2 ps at FF | `signoff`, `runs/partition_routing.rst` |
+| Merge setup / hold, routed | no negative slack | +54.3 ps at SS / +10.7 ps at SS and +3.9 ps at FF | `signoff`, `runs/partition_routing.rst` |
+| Top setup / hold | no negative slack | -449.7 ps at SS (46 endpoints, the AHB-Lite read) / -28.6 ps at FF, `signoff` on the fifth pass's routes; flat, -449.7 ps / -21.4 ps | `signoff`, `make flat-timing` |
+| Top routing | no overflow, no router violation | CUGR: 2,522 wire overflow; detailed route stopped at 40 rounds with 20 violations | `runs/aggregator_route.rst` |
+| DRC and LVS | clean | normalizer and merge clean; top LVS clean; top DRC finds 24,129 V6 spacing markers in the supply via arrays of its M2-to-M7 connection, which has no cut pitch | `signoff` |
+| Clock insertion | at most 595 ps | 557.5 ps flat at SS to the farthest register (in `u_normalizer_2`) | `make clock-skew` |
+| Skew across partitions | at most 100 ps | 76.5 ps flat at SS from the earliest register to the latest (481.0 to 557.5 ps); means: top 498.5 ps, normalizers 504.4 to 537.3 ps, merge 520.5 ps | `make clock-skew` |
+| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 87.8 ps on 84 pins of the gated snapshot bank | `signoff` |
+| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.6%, flat 20.0% | `make slvt-share` |
+| Utilization | normalizer 52%, merge 50%, routed | normalizer 51.8%, merge 46.7% | `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | 11.88 um on the routed top | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | every chain at every level flushes clean in Verilator on this pass's netlists (top: 22 chains, on its global-route database before the restitch) | `make scan-flush` |
-| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top could not count the capture buffers' current | `signoff` |
+| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level | `make scan-flush` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top reads volts of drop at the channels' east edge, cause not yet found | `signoff` |
 | ECO revision | 55% out, sync on the south edge at 50% in | not started | open |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
@@ -73,16 +74,15 @@ The die grew with them to 512.352 x 238.95 um.
 Closed: the specification and interface (`doc/`), the Murphi models of the
 leaf protocol and the merge node (`make model`, no error), the top-level
 testbench with its reference model, coverage in CI, the constraints of every
-level and mode, the partitions' flow to GDS and views, buffers at every
-partition port, the partitions' clock checks, and every sign-off check of the
-partitions except those listed below.
+level and mode, the partitions' flow to GDS and views with their route repair,
+buffers at every partition port, the partitions' timing, utilization and
+clock checks, and every sign-off check of the partitions except the
+normalizer's IR drop.
 
-Open: the normalizer's hold (7.5 ps at FF) and utilization (53.6%), the
-merge's last 0.45 ps of hold, the normalizer's IR drop, the top's router
-violations, its timing on its routes and its clock trunk, its sign-off run,
-flat timing and flat skew, the RTL freeze, and the ECO revision.
-`runs/partition_routing.rst` and `runs/aggregator_route.rst` give the causes
-and the next steps.
+Open: the normalizer's IR drop, the top's timing, clock-pin slew, slew and
+routing on its routes, its DRC and IR drop, flat timing (which fails with the top's misses), the
+RTL freeze, and the ECO revision. `runs/partition_routing.rst` and `runs/aggregator_route.rst` give
+the causes and the next steps.
 
 ## Using it
 
