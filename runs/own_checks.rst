@@ -185,3 +185,42 @@ capturing register is clocked 95 ps after the launching one at FF
 (386.1 against 291.1 ps). Timed by the partitions' views, as sign-off and
 the route repair time it, that path meets hold, so the repair did not buffer
 it.
+
+Why the views hide the leaf hold miss
+-------------------------------------
+
+A full list of the flat hold paths at FF in ``func`` (the eighth pass, under
+6 ps of slack) gives 1,151 endpoints from ``u_normalizer_0`` into ``u_merge``,
+774 of them failing, down to -20.2 ps. Every other pair of levels passes, and
+the worst boundary path elsewhere is +0.1 ps (the top's configuration
+registers into ``u_normalizer_3``). The same path timed on the top with the
+partitions' views passes by 3.3 ps:
+
+=====================================  ============  ============
+Step (FF, ``leaf_descriptor[149]``)    Views         Flat
+=====================================  ============  ============
+normalizer clock pin to leaf pin       228.3 ps      214 ps
+arrival at the merge pin               363.0 ps      349 ps
+required time at the merge pin         359.7 ps      369 ps
+slack                                  +3.3 ps       -20.2 ps
+=====================================  ============  ============
+
+The normalizer's FF view carries one clock-to-output arc per pin, 237.1 ps at
+the smallest load for this pin. The normalizer timed alone at FF gives the
+same path 248.1 ps late and 217.3 ps early with the OCV derates, and 236.2 ps
+late and 228.7 ps early without them. The view's arc is therefore the late
+path without derates, and the top's early derate of 5% takes it only to
+228 ps, 14 ps above the real early arrival. On the capture side the merge's
+view puts the required time 9.5 ps earlier than flat timing does; the
+merge's arcs were not taken apart the same way. A view written with the derates removed (``unset_timing_derate``
+before ``write_timing_model``, run outside the flow) gave the same arc to the
+last digit, so the model ignores the derates and cannot be mended that way.
+
+The two errors add to about 23 ps on these paths, where the merge's leaf
+registers at FF are clocked 95 ps after ``u_normalizer_0``'s (the merge's
+tree is long in wire, which the fast corner does not speed up, while the
+normalizer's is mostly cells). The fix that follows is a hold target at the
+top's route repair for the partitions' input pins, raised by each view's
+spread between its late and early paths, and a flat run to confirm it. It
+needs the route repair and every later stage of the base again, and the ECO
+revision on the new base; it was not run.

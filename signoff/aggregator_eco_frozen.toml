@@ -41,7 +41,7 @@ except = [
     "u_sync_distribution.normalizer_master_time[36]",
     "u_sync_distribution.normalizer_master_time[22]",
     "u_sync_distribution.normalizer_master_time[44]",
-    "u_output_stage.out_timestamp[19]",
+    "u_output_stage.out_timestamp[8]",
     "clkbuf_8_80_0_clk_core_regs",
     "clkbuf_8_81_0_clk_core_regs",
     "clkbuf_8_64_0_clk_core_regs",

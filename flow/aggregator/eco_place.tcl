@@ -129,16 +129,58 @@ foreach port $sync_ports {
 }
 puts [format "eco: sync pins on the south edge from %.3f to %.3f um" [dict get $pin_x sync_valid] [dict get $pin_x [lindex $sync_ports end]]]
 
-# Put each port's buffers and flop above its pin, the flops in the upper half of the south channel. The
-# legalizer then spreads them over the free sites nearest those places, with every other cell fixed.
+# Give each port a column of the south channel near the new pins, and put its buffers at the foot of the
+# column and its flop in the upper half. The columns share out the channel's free area between x 100 um
+# west of the pins and the core's east edge evenly. Placed above their pins, the 962 cells filled the
+# channel beside them to 89% (61% in the base), and the detailed route stalled there.
 set merge [instances_of merge]
 set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set core_east [ord::dbu_to_microns [[$block getCoreArea] xMax]]
 set channel_north [expr {[ord::dbu_to_microns [[$merge getBBox] yMin]] - $macro_halo}]
 set buffer_y [expr {$core_south + 1.0}]
 set flop_y [expr {$core_south + 0.6 * ($channel_north - $core_south)}]
+set spread_west [expr {[dict get $pin_x sync_valid] - 100.0}]
+set spread_east [expr {$core_east - 2.0}]
+
+# Free area of the channel in 1 um bins
+set bin 1.0
+set bins [expr {int(($spread_east - $spread_west) / $bin)}]
+set free_area [lrepeat $bins [expr {$bin * ($channel_north - $core_south)}]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] eq "NONE"} continue
+    set box [$inst getBBox]
+    set y [ord::dbu_to_microns [$box yMin]]
+    if {$y >= $channel_north} continue
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set height [ord::dbu_to_microns [$box getDY]]
+    for {set index [expr {max(0, int(($x0 - $spread_west) / $bin))}]} {$index < $bins} {incr index} {
+        set left [expr {$spread_west + $index * $bin}]
+        if {$left >= $x1} break
+        set overlap [expr {min($x1, $left + $bin) - max($x0, $left)}]
+        lset free_area $index [expr {[lindex $free_area $index] - $overlap * $height}]
+    }
+}
+
+# Columns at equal shares of it, in pin order
+set total [tcl::mathop::+ {*}[lmap area $free_area {expr {max($area, 0.0)}}]]
+set column_x {}
+set share 0.5
+set cumulative 0.0
+set index 0
+foreach port $sync_ports {
+    set wanted [expr {$total * $share / [llength $sync_ports]}]
+    while {$index < $bins - 1 && $cumulative + max([lindex $free_area $index], 0.0) < $wanted} {
+        set cumulative [expr {$cumulative + max([lindex $free_area $index], 0.0)}]
+        incr index
+    }
+    dict set column_x $port [expr {$spread_west + ($index + 0.5) * $bin}]
+    set share [expr {$share + 1.0}]
+}
+
 set eco_cells {}
 foreach port $sync_ports {
-    set x [dict get $pin_x $port]
+    set x [dict get $column_x $port]
     foreach inst [concat [dict get $buffers_of $port] [list [dict get $flop_of $port]]] {
         set y [expr {[is_buffer $inst] ? $buffer_y : $flop_y}]
         set width [[$inst getMaster] getWidth]
@@ -146,6 +188,8 @@ foreach port $sync_ports {
         lappend eco_cells $inst
     }
 }
+puts [format "eco: port columns from %.1f to %.1f um, over %.0f um2 of free area" \
+    [dict get $column_x sync_valid] [dict get $column_x [lindex $sync_ports end]] $total]
 
 proc legalize {free} {
     global block
@@ -401,11 +445,61 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [llength $removed] idle scan buffers removed"
 
+# Lay each flop's long net along the south channel as far west as its loads, and north over the merge on
+# M7 below them. Left to repair, the nets crossed the merge near the middle of the die and ran on west in
+# the middle channel, which the base's buses fill (detailed route 13,578 violations after four rounds).
+# Repeaters sit in the south channel, evenly spaced within the longest wire that repair allows, and the
+# last lies below the loads, so that the final leg runs straight north.
+set repeater_cell BUFx4f_ASAP7_75t_L
+set repeater_y [expr {0.5 * ($core_south + $channel_north)}]
+set repeater_spacing [expr {0.9 * $max_wire_length}]
+set laid_nets {}
+set laid_repeaters {}
+foreach flop $moved_flops {
+    set net [[$flop findITerm QN] getNet]
+    set far {}
+    set load_x {}
+    foreach iterm [signal_loads $net] {
+        if {[[$iterm getMTerm] getName] eq "SI"} continue
+        lappend far $iterm
+        lappend load_x [lindex [center_of [$iterm getInst]] 0]
+    }
+    if {![llength $far]} {
+        error "[$flop getName] drives no load beside the scan chain"
+    }
+    set flop_x [lindex [center_of $flop] 0]
+    set target_x [expr {[tcl::mathop::+ {*}$load_x] / [llength $load_x]}]
+    set run [expr {$flop_x - $target_x}]
+    set count [expr {int(ceil(abs($run) / $repeater_spacing))}]
+    if {abs($run) < 0.5 * $repeater_spacing} {
+        set count 0
+    }
+    set pins [lmap iterm $far {get_pins [$iterm getName]}]
+    for {set step $count} {$step >= 1} {incr step -1} {
+        set x [expr {$flop_x - $run * $step / $count}]
+        set buffer [insert_buffer -buffer_cell $repeater_cell -load_pins $pins -location [list $x $repeater_y] \
+            -buffer_name eco_sync_ -net_name eco_sync_net_]
+        set repeater [$block findInst [get_full_name $buffer]]
+        lappend laid_repeaters $repeater
+        lappend eco_cells $repeater
+        lappend laid_nets [[[$repeater findITerm Y] getNet] getName]
+        set pins [list [get_pins [get_full_name $buffer]/A]]
+    }
+    lappend laid_nets [$net getName]
+}
+legalize $laid_repeaters
+foreach inst $laid_repeaters {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+puts "eco: [llength $laid_repeaters] repeaters laid along the south channel on [llength $moved_flops] flops' nets"
+
 # Repair slew, capacitance, setup and hold on the nets of the change and the cells on them alone.
 # Everything else is held as built, so that the change stays within its share of the top's cells. The
-# capture port buffers are held already, and stay so.
+# capture port buffers are held already, and stay so, and the laid nets keep their repeaters.
 estimate_parasitics -placement
-set held_nets {}
+set held_nets $laid_nets
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $touched [$net getName]]} continue
     lappend held_nets [$net getName]

@@ -43,10 +43,11 @@ foreach {name guides} $kept {
     }
 }
 
-# Route every net again in detail from its guides. Among the kept wires, CUGR's guides for the changed
-# nets ran through channels that those wires fill (the detailed router's first round found 13,460
-# violations by a third of the die), and FastRoute on the kept wires had not finished its global route
-# of the change after 20 minutes.
+# Route every net again in detail from its guides. Routed among the kept wires, the change went from
+# 24,112 violations to 7,425 in two rounds, and the third stopped on a pin of a net that the change had
+# not touched (DRT-1231, no access point at u_snapshot_copy's scan enable). FastRoute, incremental on the
+# kept routes, was still in its maze rounds on the change after 15 minutes, since the base's routes
+# already overflow its grid.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
