@@ -38,13 +38,31 @@ $(ECO_BUILD)/5_3_fill.odb: $(ECO_BUILD)/eco_route.stamp $(ECO_BUILD)/eco_place.o
 	set -o pipefail; $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/aggregator/eco_route.tcl \
 		2>&1 | tee $(ECO_BUILD)/logs/eco_route.log
 
-# Final database, netlist and parasitics, from the shared script
-$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco_route.stamp FORCE
-	$(call eco_stamp,flow/common/final.tcl flow/common/setup.tcl $(ECO_BUILD)/eco_route.stamp)
+# Extract the routed wires, in a session of their own, for the repair
+$(ECO_BUILD)/extract.stamp: $(ECO_BUILD)/eco_route.stamp FORCE
+	$(call eco_stamp,flow/common/extract.tcl flow/common/setup.tcl $(ECO_BUILD)/eco_route.stamp)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/5_3_fill.odb
+$(ECO_BUILD)/5_3_fill.spef: $(ECO_BUILD)/extract.stamp $(ECO_BUILD)/5_3_fill.odb
+	@echo "eco: extract"
+	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) EXTRACT_FROM=5_3_fill openroad -no_init -no_splash -exit \
+		-threads $(ECO_THREADS) flow/common/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract.log
+
+# Repair slew, setup and hold on the routed wires, and route the changed nets among the kept ones
+$(ECO_BUILD)/eco_repair.stamp: $(ECO_BUILD)/extract.stamp FORCE
+	$(call eco_stamp,flow/aggregator/eco_repair.tcl flow/aggregator/route_changed.tcl $(ECO_COMMON) $(ECO_BUILD)/extract.stamp)
+
+$(ECO_BUILD)/5_4_eco.odb: $(ECO_BUILD)/eco_repair.stamp $(ECO_BUILD)/5_3_fill.spef
+	@echo "eco: repair"
+	set -o pipefail; $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/aggregator/eco_repair.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/eco_repair.log
+
+# Final database, netlist and parasitics, from the shared script
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco_repair.stamp FORCE
+	$(call eco_stamp,flow/common/final.tcl flow/common/setup.tcl $(ECO_BUILD)/eco_repair.stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/5_4_eco.odb
 	@echo "eco: final"
-	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) FINAL_FROM=5_3_fill openroad -no_init -no_splash -exit \
+	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) FINAL_FROM=5_4_eco openroad -no_init -no_splash -exit \
 		-threads $(ECO_THREADS) flow/common/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb

@@ -19,8 +19,11 @@ The pin placement of the base keeps a span of the south edge free east of the
 ``out_*`` pins. The ECO puts the 133 sync pins there, two M5 tracks apart,
 from 398.748 to 411.420 um. Each pin's input flop, and the cells between the
 pin and the flop (port and hold buffers, and the gate of the valid's reset),
-move above their pin into the south channel; the legalizer places them with
-every other cell fixed. No RTL changes, so no patch is needed in ``eco/``.
+move into the south channel. Each port gets a column of its own there, and
+the columns share out the channel's free area evenly between x 299 and 509 um
+in pin order, so that the 962 moved cells do not pile up beside the pins. The
+legalizer places them with every other cell fixed. No RTL changes, so no
+patch is needed in ``eco/``.
 
 Clock and scan follow the requirements' limits on an ECO:
 
@@ -35,92 +38,155 @@ Clock and scan follow the requirements' limits on an ECO:
   ahead of the output-stage flop nearest the first of them. The chain keeps
   its length.
 
-The nets of the change are then repaired for slew, capacitance, setup and
-hold with every other cell and net held (``dont_touch``), so that the change
-stays small. The long nets run from the south channel over the merge on M7
-to the distribution stage in the middle channel.
+Each flop's far loads (the distribution stage's registers, at the west end of
+the middle channel for 131 of them) are reached by a laid path: west along the
+south channel, whose west half holds almost no cells or wires, to the x of the
+loads, then north over the merge on M7. Repeaters (BUFx4f) sit in the south
+channel at equal steps below 108 um, the last one under the loads. The rest of
+the change's nets are then repaired for slew, capacitance, setup and hold with
+every other cell and net held (``dont_touch``), the laid nets too, so that the
+change stays small.
 
 Placement stage
 ---------------
 
-On the eighth pass's routed base (``make final-aggregator-eco`` at 10
-threads) the placement stage reports:
+On the eighth pass's routed base the placement stage of commit 800d9a6
+reports (run at 3 threads in a scratch build folder, whose database the ECO
+build then took; the committed script differs from the one run only in
+comments):
 
 ::
 
     eco: 133 input flops, 829 cells between them and their ports
     eco: sync pins on the south edge from 398.748 to 411.420 um
+    eco: port columns from 299.2 to 509.2 um, over 953 um2 of free area
     eco: flops joined 25 clock leaves of the output stage, at most 8 each
     eco: 3 leaves clocked only moved flops and keep their place with no sink
     eco: 34 runs of moved flops bridged on the chain to scan_out[20]
-    eco: before repair, setup -466.7 ps at SS, hold 3.9 ps at SS and -25.6 ps at FF
-    eco: repaired, setup 18.8 ps at SS, hold 14.5 ps at SS and 2.0 ps at FF
-    eco: 1371 cells added, 962 moved, 0 resized, 0 removed: 2333 changed of 38199, 6.1% (at most 10%)
+    eco: moved flops linked ahead of u_output_stage.out_timestamp\[8\]$_SDFFE_PP0P_, 78.9 um from the first
+    eco: 552 repeaters laid along the south channel on 133 flops' nets
+    eco: before repair, setup 18.8 ps at SS, hold 10.7 ps at SS and -15.1 ps at FF
+    eco: repaired, setup 18.8 ps at SS, hold 10.7 ps at SS and 0.9 ps at FF
+    eco: 604 cells added, 962 moved, 0 resized, 0 removed: 1566 changed of 38199, 4.1% (at most 10%)
 
 The figures are on placement estimates. The count of the top's cells takes in
-its tap cells and leaves out fillers and the partitions. Repair put 1,337 buffers on 139 long
-nets and 34 hold buffers on the input paths. The stage stops with an error
-above 10% of the top's cells and when a partition has moved; neither guard
-has been seen to fail. The sign-off's frozen check, run alone on the same
-change made on the seventh pass's base with the table that the stage writes,
-passes its logic, clock tree and outline items (165 and 136 changes allowed
-by name).
+its tap cells and leaves out fillers and the partitions. The worst setup path
+of the change (the input ports to their flops) has 121 ps of slack; the laid
+long nets have over 600 ps. The stage stops with an error above 10% of the
+top's cells and when a partition has moved; neither guard has been seen to
+fail.
+
+Two earlier placements led to this one. The first left the long nets to
+repair, which put 1,337 buffers on 139 nets along both channels (2,333 cells
+changed, 6.1%). The second laid the repeaters as now but put each port's
+cells above its pin, which took the south channel between x 400 and 420 um to
+89% of its area (61% in the base, 73% now at most):
+
+==============  =====================================================
+x (um)          south channel cell area: base / cells above pins / columns
+==============  =====================================================
+380 to 400      70% / 76% / 73%
+400 to 420      61% / 89% / 66%
+420 to 440      58% / 74% / 63%
+==============  =====================================================
 
 Route
 -----
 
-The route has not converged. Three ways were tried:
+The route stage gives every net CUGR's guides, gives the kept nets the base's
+guides back, removes every wire and routes the whole top again in detail.
+With the port columns and laid repeaters it converges as the base's own route
+did (12 threads, 44.9 minutes):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 21757.
+    [INFO DRT-0199]   Number of violations = 3682.
+    [INFO DRT-0199]   Number of violations = 2907.
+    [INFO DRT-0199]   Number of violations = 135.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 antenna violations
+
+CUGR's wire overflow was 2,337 (the base's 2,240), and the routed wire
+464,325 um (the base's 395,885 um). The tries that led there:
 
 .. list-table::
    :header-rows: 1
 
-   * - Global route of the changed nets
-     - Detailed route
+   * - Placement
+     - Route
      - Outcome
-   * - CUGR on every net, the kept nets given their own guides back, their
-       wires kept (seventh pass's base, 3 threads)
-     - 14,992 violations at 30% of round 0
-     - stopped
-   * - FastRoute, incremental on the base's wires (eighth pass)
-     - not reached
-     - the global route of the change had not finished after 15 minutes in
-       FastRoute's maze rounds; stopped
-   * - CUGR on every net, the kept nets given the base's guides, every wire
-       routed again (eighth pass, 10 threads)
+   * - long nets left to repair (1,337 buffers along both channels)
+     - CUGR on every net, kept nets on the base's guides, their wires kept
+       (seventh pass's base)
+     - 14,992 violations at 30% of round 0, stopped
+   * - the same
+     - FastRoute, incremental on the base's routes
+     - still in its maze rounds after 15 minutes, stopped
+   * - the same
+     - CUGR on every net, kept nets on the base's guides, every wire routed
+       again
      - 38,534, 20,476, 18,807 and 13,578 violations after rounds 0 to 3,
-       in 70 minutes
-     - stopped
+       stopped
+   * - laid repeaters, port cells above their pins
+     - FastRoute, incremental on the base's routes
+     - still in its maze rounds after 8 minutes, stopped
+   * - the same
+     - CUGR on the changed nets alone (kept nets marked special), every
+       kept wire kept
+     - 24,112 and 7,425 violations after rounds 0 and 1; round 2 stopped with
+       ``[ERROR DRT-1231] Pin u_snapshot_copy.snapshot\[33\]$_DFF_P_/SE does
+       not have access point``, a net that the change had not touched
+   * - the same
+     - CUGR on every net, kept nets on the base's guides, every wire routed
+       again
+     - 27,496, 10,006 and 9,649 violations after rounds 0 to 2, stopped in
+       round 3 (about 7,000)
+   * - port columns and laid repeaters
+     - the same
+     - 0 violations after round 7
 
-The base's own full route went from 18,255 to 3,219 violations in its first
-two rounds and ended clean. With the change, CUGR ends with a wire overflow
-of 3,772 against the base's 2,240, and the detailed router's first round lays
-489,939 um of wire against the base's 395,885 um: 18.8 mm more on M2, 23.4 mm
-on M4 and 22.3 mm on M6, and nothing more on M7. The repeaters show the
-path of the new nets: 668 of them lie in the south channel between x 100 and
-400 um and 657 in the middle channel west of x 200 um. Each net runs west
-along the south channel, over the merge and on west along the middle channel,
-about 440 um, through channels that the base's buses already fill.
+The kept-wire routes fail for two reasons. FastRoute loads the base's guides,
+whose overflow it cannot clear, and spends its maze rounds on them. The
+detailed router, among kept wires, rips up untouched nets near the change and
+then finds pins of theirs without an access point. The placement was the
+cause of the slow full routes: the port cells above the pins filled the
+channel beside them.
 
-A trial then moved the distribution stage's 134 channel flops east as well,
-into the middle channel between x 350 and 469 um, took out the 1,315 buffers
-of their output trees and let repair build the trees again (a copy of the
-placement stage outside the flow, run on the same base). It made the change
-larger and the route worse: repair put 2,403 buffers on 442 nets, the change
-came to 3,810 cells, 10.0% of the top's, 26 clock leaves were left with no
-sink, hold stayed at -8.0 ps at FF, and CUGR ended with a wire overflow of
-10,477. It was stopped in the detailed router's first round (7,920
-violations at 20%, against 6,852 without the move) and is not part of the
-flow. The trees that the base built for those nets span the normalizer row
-and were routed; building them again from a new driver spends more than the
-shorter west leg saves.
+Repair on the routed wires
+--------------------------
 
-Next steps:
+The routed change met setup (+14.5 ps at SS) but missed hold at FF by 0.5 ps
+on one scan path and the slew limit on 264 pins at SS. Of those, 206 lie on
+the moved flops' own nets: each SDFHx1 drives the first leg of its long net,
+about 100 um to the first repeater, and its scan link to the next flop. The
+rest are base nets that the full route laid longer than the base had.
 
-- Keep the distribution stage and its trees as built, and give the 133 new
-  nets a planned path: along the south channel's west half, which holds few
-  cells, where the repeaters can sit, and over the merge on M7 at the west
-  end, next to the channel flops, with guides laid for them as the clock
-  trunk's are.
-- Space the repeaters at the wire length that the resizer names as best
-  (``RSZ-0065 max wire length less than 178u increases wire delays``).
-- Sign off the ECO revision (``signoff/aggregator_eco.toml``) once it routes.
+The ECO's repair stage (``flow/aggregator/eco_repair.tcl``, after an
+extraction of the routed wires) repairs slew and capacitance with the clock
+nets held, sizes for setup, buffers the hold endpoints under 3 ps, and routes
+the changed nets among the kept wires, FastRoute incremental for the global
+route as in the base's route repair. It ran at 8 threads in a scratch build
+folder, whose extraction and database the ECO build then took:
+
+::
+
+    eco: on the routed wires, setup 14.5 ps at SS, hold 13.6 ps at SS and -0.5 ps at FF
+    eco: 264 slew and 0 capacitance violations
+    [INFO RSZ-0038] Inserted 211 buffers in 138 nets.
+    eco: after repair of the design rules, 8 slew and 0 capacitance violations
+    eco: 3 hold buffers added
+    eco: 215 cells added or resized
+    route: 350 nets to route among the kept wires
+    [INFO DRT-0199]   Number of violations = 5768.
+    [INFO DRT-0199]   Number of violations = 304.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    route: detailed route done in 39.9 minutes, 0 violations
+
+With the placement's 1,566, the change comes to 1,781 of the top's 38,199
+cells (4.7%).
+

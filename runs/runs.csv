@@ -95,3 +95,7 @@ aggregator,route repair and extraction (eighth pass; func),9.9,0.0,3.0,,0,105511
 aggregator ECO,placement and repair (eighth pass base; estimates),18.8,,2.0,,,,38190,0aaefc7,aggregator_eco.rst
 aggregator ECO,detailed route (full; stopped after round 3),,,,3772,13578,,38190,0aaefc7,aggregator_eco.rst
 aggregator ECO,trial: distribution stage moved and its trees rebuilt (outside the flow; stopped in round 0),18.8,,-8.0,10477,,,,4e05227 with a trial copy of the placement stage,aggregator_eco.rst
+aggregator ECO,placement with laid repeaters (flops above their pins; estimates),18.8,,2.0,,,,,uncommitted placement stage,aggregator_eco.rst
+aggregator ECO,detailed route among the kept wires (CUGR on the change alone; stopped by DRT-1231 in round 2),,,,50,7425,,,uncommitted route stage,aggregator_eco.rst
+aggregator ECO,detailed route (full; flops above their pins; stopped in round 3),,,,3021,9649,,,uncommitted route stage,aggregator_eco.rst
+aggregator ECO,placement with port columns and laid repeaters (estimates),18.8,,0.9,,,,,800d9a6,aggregator_eco.rst

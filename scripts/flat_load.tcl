@@ -101,7 +101,11 @@ foreach line [split $annotation "\n"] {
     if {[get_ports -quiet $name] ne ""} {
         set net [get_nets -quiet $name]
     } elseif {[get_pins -quiet $name] ne ""} {
+        # An output left open, as the ECO leaves the clock leaves that lost every sink, has no net
         set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net eq "NULL"} {
+            set net ""
+        }
     } else {
         fail "unannotated driver $name is neither a pin nor a port"
     }

@@ -1,0 +1,151 @@
+# Aggregator top, ECO revision: repair on the routed wires
+
+source flow/aggregator/load.tcl
+source flow/aggregator/backend.tcl
+source flow/common/corners.tcl
+source flow/aggregator/route_changed.tcl
+read_db $build/5_3_fill.odb
+use_view_copies
+read_libraries
+set_flow_settings
+set block [ord::get_db_block]
+
+# Time the routed wires as the extraction stage read them. Every net is estimated first, so that the nets
+# that repair adds have parasitics, and the extracted ones are read over them.
+estimate_parasitics -placement
+read_spef -corner SS $build/5_3_fill.spef
+read_spef -corner FF $build/5_3_fill.spef
+set ::clock_tree_built 1
+read_sdc sdc/aggregator_eco_flow.sdc
+set_propagated_clock [all_clocks]
+puts [format "eco: on the routed wires, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# Master and place of every instance before repair
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Changes are routed globally from here, by FastRoute on the kept wires
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
+# Repair slew and capacitance on the routed wires. The long nets of the change start at the moved flops,
+# whose QN drives the first leg of each net, and the full route lengthened some of the base's nets. The
+# clock tree stays as built. Sizing and buffers use LVT and RVT only, so the SLVT share does not grow.
+set_dont_use {*_SL}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+puts "eco: after repair of the design rules, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# Repair setup by sizing alone, then hold with chains of RVT buffers in front of each endpoint under the
+# target at either corner, where setup allows
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+set target 3.0
+set step 8.0
+set setup_floor 40.0
+set holds {}
+foreach corner {SS FF} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $target -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $holds $name] || $slack < [dict get $holds $name]} {
+            dict set holds $name $slack
+        }
+    }
+}
+set endpoints [lmap {name hold} $holds {list $name $hold [get_property [get_pins $name] slack_max]}]
+puts "eco: [llength $endpoints] endpoints under $target ps of hold"
+set added {}
+set touched {}
+foreach entry $endpoints {
+    lassign $entry name hold setup
+    set count [expr {int(ceil(($target - $hold) / $step))}]
+    if {$setup ne "" && $setup < $setup_floor * $count} {
+        puts [format "eco: %s keeps its hold of %.1f ps, with %.1f ps of setup" $name $hold $setup]
+        continue
+    }
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    dict set touched [[$iterm getNet] getName] 1
+    for {set i 0} {$i < $count} {incr i} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_ -net_name eco_hold_net_]
+        lappend added [get_full_name $buffer]
+    }
+}
+puts "eco: [llength $added] hold buffers added"
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 0
+    }
+}
+
+# Cells that repair added or resized. A swap between threshold twins keeps the footprint and every pin.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [footprint [lindex [dict get $places $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# Legalize with only those cells free to move. The fillers go out until the route is done.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $changed $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Clear the wires of the nets that reach a changed cell or lost a load to a buffer, and route them among
+# the kept ones
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: wires of [dict size $touched] nets cleared"
+global_route -end_incremental -allow_congestion
+clear_clock_port_nets
+detail_route_open_nets $build/reports/eco_repair_drc.rpt
+
+# Fill again
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+global_connect
+check_placement -verbose
+write_db $build/5_4_eco.odb
+puts "eco: wrote $build/5_4_eco.odb"
