@@ -204,11 +204,12 @@ Revisions
 Both revisions hold the same partition databases, the same clock tree, the
 same power grid and the same pins, apart from the sync-sample bus. The ECO
 revision moves the sync pins to the south edge, east of the record output, and
-tightens the two budgets shown under "Port budgets". Each revision signs off
-at its own budgets. Take the base revision if the neighbouring block keeps its
-present floorplan, and the ECO revision if its move is approved.
+tightens the two budgets shown under "Port budgets". Each revision is timed
+against its own budgets. Take the base revision if the neighbouring block
+keeps its present floorplan, and the ECO revision if its move is approved.
 
-In the ECO revision the 133 sync input flops sit in the south channel next to
-their new pins and shift as one run of chain 20, ahead of the output stage's
-flops. Chain 20 keeps its flops and its length, but its order differs from
-the base's, so take each revision's scan order from its own netlist.
+In the ECO revision the 133 sync input flops sit in the south channel between
+x 299 and 509 um, around their new pins, and shift as one run of chain 20,
+ahead of the output stage's flops. Chain 20 keeps its flops and its length,
+but its order differs from the base's, so take each revision's scan order from
+its own netlist.

@@ -190,3 +190,69 @@ folder, whose extraction and database the ECO build then took:
 With the placement's 1,566, the change comes to 1,781 of the top's 38,199
 cells (4.7%).
 
+Sign-off
+--------
+
+``signoff run signoff/aggregator_eco.toml`` on the repaired ECO database
+(``build/signoff_eco4``, every check but DRC in one run, DRC in a run of its
+own):
+
+::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 51 s
+    PASS  structure    7 of 7 items passed, 80 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  design       14 of 14 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 143 s
+    PASS  parasitics   3 of 3 items passed, 151 s
+    FAIL  electrical   7 of 13 items passed, 156 s
+            fail slew/func/SS: 17 pins over; worst wire10686/A 1.741 ns (at most 0.32), wire10685/A 0.9207 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  frozen       4 of 4 items passed, 231 s
+    PASS  rtl          6 of 6 items passed, 314 s
+    PASS  gatesim      20 of 20 items passed, 355 s
+    PASS  power        4 of 4 items passed, 422 s
+    PASS  routing      6 of 6 items passed, 459 s
+    FAIL  ir           1 of 2 items passed, 533 s
+            fail drop/VDD: 1.9219 % (at most 1.5), 12.1 mV at clkbuf_8_191_0_clk_core_regs (390.69, 8.37)
+    PASS  lvs          7 of 7 items passed, 1035 s
+    FAIL  clocks       14 of 16 items passed, 1060 s
+            fail slew/func/TT: 80.602 ps (at most 60), u_sync_distribution.input_port[0]$_DFF_P_/CLK; 13 of 8297 pins over
+
+The same run on the routed change before its repair stage
+(``build/signoff_eco3``) failed slack as well (hold -0.5 ps at FF on one scan
+path) and read 264 slew misses; its DRC run was stopped when the repaired
+database was ready.
+
+The misses and their causes:
+
+- Slew. The three worst pins are repeaters that the repair stage put on
+  long nets crossing the merge. FastRoute, which places the repair's routes,
+  routed their legs with long detours: wire10686's input net has 501 um of
+  wire for 86 um between its pins (113 um of it on M2 and 79 um on M3). Why
+  FastRoute's guides ran so was not examined. The rest are the base's own long-wire buffers (wire6370/A 0.515 ns,
+  0.484 ns in the base) and nets that the full route laid longer.
+- Clock-pin slew at TT. The 13 pins are moved flops (80.6 ps at
+  ``u_sync_distribution.input_port[0]``, in the second column from the west).
+  Each flop joined the nearest output-stage leaf with room, but the columns
+  reach from x 299 to 509 um while the leaves stay where the base placed
+  them. The distances from the leaves' drivers to these flops were not
+  measured.
+- VDD drop. The moved flops and port cells draw their current from the
+  output stage's rails, where the base already reads 1.64%.
+
+Own checks on the repaired ECO database: the scan flush passes on all 22
+chains, the SLVT share is 19.92% flat (3.38% in the top), and flat timing
+passes func at SS (the ``sync_valid`` setup miss of the base is gone, since
+its flop now sits next to its pin) but fails hold at FF by 19.7 ps on the
+same leaf paths from ``u_normalizer_0`` to ``u_merge`` as the base.
+
+Next steps:
+
+- Place each moved flop beside the driver of the clock leaf that it joins,
+  and leave the port cells in their columns.
+- Keep the repair stage's buffers off the nets that cross the merge, or
+  route those nets with CUGR's guides as the route stage does.
+- Raise the hold target of the partitions' input pins at the base's route
+  repair (``runs/own_checks.rst``), then build the ECO on the new base.

@@ -99,3 +99,5 @@ aggregator ECO,placement with laid repeaters (flops above their pins; estimates)
 aggregator ECO,detailed route among the kept wires (CUGR on the change alone; stopped by DRT-1231 in round 2),,,,50,7425,,,uncommitted route stage,aggregator_eco.rst
 aggregator ECO,detailed route (full; flops above their pins; stopped in round 3),,,,3021,9649,,,uncommitted route stage,aggregator_eco.rst
 aggregator ECO,placement with port columns and laid repeaters (estimates),18.8,,0.9,,,,,800d9a6,aggregator_eco.rst
+aggregator ECO,detailed route (full; port columns and laid repeaters; 12 threads),,,,2337,0,,,19a6882,aggregator_eco.rst
+aggregator ECO,repair on the routed wires and final (func),13.8,0.0,3.3,,0,105615,37637,19a6882,aggregator_eco.rst

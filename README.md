@@ -9,8 +9,9 @@ holds four copies of a hardened `normalizer` partition, each with eight
 
 ![Routed normalizer partition: the eight register files in the southern columns, logic above them](runs/normalizer_routed.png)
 
-The picture is the routed normalizer (`runs/normalizer_routed.png`). The routed merge is `runs/merge_routed.png`
-and the routed top `runs/aggregator_routed.png`.
+The picture is the routed normalizer (`runs/normalizer_routed.png`). The routed merge is `runs/merge_routed.png`,
+the routed top `runs/aggregator_routed.png`, and the routed ECO revision
+`runs/aggregator_eco_routed.png`.
 
 ## Status
 
@@ -32,19 +33,24 @@ deck's 250 windows (`runs/aggregator_route.rst`).
 
 The ECO revision (`runs/aggregator_eco.rst`) is built on the eighth pass's
 routed database by `make final-aggregator-eco`: the sync pins move to the
-south edge, their 133 input flops follow them, and 2,333 of the top's 38,199
-cells (6.1%) are added or moved. Its placement stage repairs the new paths on
-placement estimates (setup +18.8 ps, hold +2.0 ps at FF), but its detailed
-route has not converged (13,578 violations after four rounds, stopped), so it
-has no routed database yet and has not been signed off.
+south edge, their 133 input flops and port cells follow them into columns of
+the south channel, the long nets to the distribution stage are laid along the
+south channel with their own repeaters, and the whole top is routed again in
+detail (0 violations) and repaired on the routed wires. 1,781 of the top's
+38,199 cells (4.7%) are added or moved. Its sign-off run passes setup and
+hold in both modes at every corner at its own budgets, routing, LVS, the
+frozen-design check, equivalence, the RTL comparison, gate-level simulation
+and power. It misses the slew limit on 17 pins, the clock-pin slew limit at
+TT on 13 moved flops (80.6 ps against 60 ps) and the IR limit on VDD (1.92%
+against 1.5%, in the output stage).
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
 partitions' are from their sign-off runs on the flow of commit 8756f9d (route
 repair) over the rebuild of commit ffa658f. The top's are from its eighth pass
 (RTL of commit f0e3a4a, flow of commit b32fdfc) and its sign-off run
-`build/signoff_top10`; the ECO revision's from its placement stage on that
-base (commit 0aaefc7).
+`build/signoff_top10`; the ECO revision's from its build on that base (flow of
+commit 19a6882) and its sign-off run `build/signoff_eco4`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -53,20 +59,20 @@ base (commit 0aaefc7).
 | Normalizer setup / hold, routed | no negative slack | +16.3 ps at SS / +14.3 ps at SS and +3.2 ps at FF | `signoff`, `runs/partition_routing.rst` |
 | Merge setup / hold, routed | no negative slack | +54.3 ps at SS / +10.7 ps at SS and +3.9 ps at FF | `signoff`, `runs/partition_routing.rst` |
 | Top setup / hold, base | no negative slack | +9.9 ps at SS / +14.3 ps at SS and +3.0 ps at FF, both modes | `signoff`, `runs/aggregator_route.rst` |
-| Top setup / hold, ECO | no negative slack at its own budgets | +18.8 ps at SS / +2.0 ps at FF on placement estimates; not routed | `signoff`, `runs/aggregator_eco.rst` |
-| Top routing | no overflow, no router violation | base: no router violation, no open or short; ECO: CUGR wire overflow 3,772 (base 2,240), detailed route stopped after round 3 with 13,578 violations | `signoff` |
-| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base), top DRC passes in the deck's 250 windows (eighth pass); ECO not run | `signoff` |
+| Top setup / hold, ECO | no negative slack at its own budgets | +13.8 ps at SS / +13.8 ps at SS and +3.3 ps at FF, both modes | `signoff`, `runs/aggregator_eco.rst` |
+| Top routing | no overflow, no router violation | base and ECO: no router violation, no open or short (ECO: CUGR wire overflow 2,337 against the base's 2,240 before detailed routing) | `signoff` |
+| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (eighth pass); ECO DRC DRC_ECO | `signoff` |
 | Clock insertion | at most 595 ps | 550.9 ps flat at SS to the farthest register (in `u_merge`), eighth pass | `make clock-skew` |
 | Skew across partitions | at most 100 ps | 80.8 ps flat at SS from the earliest register to the latest (470.1 to 550.9 ps); means: top 501.9 ps, normalizers 498.9 to 528.6 ps, merge 514.5 ps | `make clock-skew` |
-| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps | `signoff` |
-| Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top 24 pins over the slew limit at SS (worst 0.484 ns against 0.32), none over capacitance | `signoff` |
-| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 20.0% | `make slvt-share` |
+| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps; ECO 80.6 ps at 13 moved flops | `signoff` |
+| Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top 24 pins over the slew limit at SS (worst 0.484 ns against 0.32), ECO 17 (worst 1.741 ns), none over capacitance | `signoff` |
+| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 20.0% (ECO 19.9%) | `make slvt-share` |
 | Utilization | normalizer 52%, merge 50%, routed | normalizer 51.8%, merge 46.7% | `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | 11.88 um on the routed top | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: eighth pass) | `make scan-flush` |
-| Flat timing across the hierarchy | no negative slack, every boundary path | FAIL: setup -10.3 ps at SS on the `sync_valid` port path; hold -20.2 ps at FF on leaf paths from `u_normalizer_0` to `u_merge` | `make flat-timing` |
-| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.64% VDD against its 1.5% (VSS passes) | `signoff` |
-| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | 2,333 cells (6.1%); placed and repaired; route not converged; not signed off | `runs/aggregator_eco.rst` |
+| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: eighth pass and ECO) | `make scan-flush` |
+| Flat timing across the hierarchy | no negative slack, every boundary path | FAIL: base setup -10.3 ps at SS on the `sync_valid` port path; hold at FF on leaf paths from `u_normalizer_0` to `u_merge`, -20.2 ps (base) and -19.7 ps (ECO) | `make flat-timing` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.64% VDD against its 1.5%, ECO 1.92% (VSS passes) | `signoff` |
+| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | 1,781 cells (4.7%); routed and repaired; not signed off (slew, clock-pin slew, IR) | `runs/aggregator_eco.rst` |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
 synthesized cells against 21,000, the merge at 38,197 against 23,000, and
@@ -86,17 +92,19 @@ timing, utilization and clock checks, every sign-off check of the partitions
 except the normalizer's IR drop, and at the top (base revision) setup and
 hold, routing, LVS, DRC in the deck's windows, equivalence, gate-level
 simulation, power, the clock checks, clock insertion and skew across
-partitions, the SLVT share, the channels and the scan flush.
+partitions, the SLVT share, the channels and the scan flush; in the ECO
+revision, its route, setup and hold at its own budgets, LVS, the frozen-design
+check, the scan flush and the SLVT share.
 
 Open: the normalizer's IR drop; at the top, 24 slew misses, the VDD drop in
 the output stage (1.64% against 1.5%), and flat timing, which finds a setup
 miss on the sync_valid port path and hold misses on the wire-only leaf paths
 from `u_normalizer_0` to `u_merge` at FF that sign-off, timing the partitions
-by their views, does not see; and the ECO revision (its route does not
-converge: the new long nets fill the channels, so it has no routed database,
-GDS or sign-off run yet). `runs/partition_routing.rst`,
-`runs/aggregator_route.rst` and `runs/aggregator_eco.rst` give the causes and
-the next steps.
+by their views, does not see (the views' arcs are the partitions' late paths,
+`runs/own_checks.rst`); and in the ECO revision, 17 slew misses, the clock-pin
+slew of 13 moved flops, the VDD drop in the output stage (1.92%) and the same
+flat hold misses. `runs/partition_routing.rst`, `runs/aggregator_route.rst`
+and `runs/aggregator_eco.rst` give the causes and the next steps.
 
 ## Using it
 
