@@ -243,7 +243,8 @@ The misses and their causes:
   output stage's rails, where the base already reads 1.64%.
 
 Own checks on the repaired ECO database: the scan flush passes on all 22
-chains, the SLVT share is 19.92% flat (3.38% in the top), and flat timing
+chains, the SLVT share is 19.92% flat (3.38% in the top), clock insertion is
+552.7 ps and skew across partitions 77.2 ps at SS (both pass), and flat timing
 passes func at SS (the ``sync_valid`` setup miss of the base is gone, since
 its flop now sits next to its pin) but fails hold at FF by 19.7 ps on the
 same leaf paths from ``u_normalizer_0`` to ``u_merge`` as the base.

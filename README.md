@@ -62,8 +62,8 @@ commit 19a6882) and its sign-off run `build/signoff_eco4`.
 | Top setup / hold, ECO | no negative slack at its own budgets | +13.8 ps at SS / +13.8 ps at SS and +3.3 ps at FF, both modes | `signoff`, `runs/aggregator_eco.rst` |
 | Top routing | no overflow, no router violation | base and ECO: no router violation, no open or short (ECO: CUGR wire overflow 2,337 against the base's 2,240 before detailed routing) | `signoff` |
 | DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (eighth pass); ECO DRC running at this commit (`build/signoff_eco4/drc`) | `signoff` |
-| Clock insertion | at most 595 ps | 550.9 ps flat at SS to the farthest register (in `u_merge`), eighth pass | `make clock-skew` |
-| Skew across partitions | at most 100 ps | 80.8 ps flat at SS from the earliest register to the latest (470.1 to 550.9 ps); means: top 501.9 ps, normalizers 498.9 to 528.6 ps, merge 514.5 ps | `make clock-skew` |
+| Clock insertion | at most 595 ps | 550.9 ps flat at SS to the farthest register (in `u_merge`), eighth pass; ECO 552.7 ps | `make clock-skew` |
+| Skew across partitions | at most 100 ps | 80.8 ps flat at SS from the earliest register to the latest (470.1 to 550.9 ps); means: top 501.9 ps, normalizers 498.9 to 528.6 ps, merge 514.5 ps; ECO 77.2 ps | `make clock-skew` |
 | Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps; ECO 80.6 ps at 13 moved flops | `signoff` |
 | Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top 24 pins over the slew limit at SS (worst 0.484 ns against 0.32), ECO 17 (worst 1.741 ns), none over capacitance | `signoff` |
 | SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 20.0% (ECO 19.9%) | `make slvt-share` |
