@@ -220,6 +220,14 @@ own):
     FAIL  clocks       14 of 16 items passed, 1060 s
             fail slew/func/TT: 80.602 ps (at most 60), u_sync_distribution.input_port[0]$_DFF_P_/CLK; 13 of 8297 pins over
 
+DRC, run on its own on 5 cores (78 minutes):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4768 s
+            note: the deck ran on 250 of the die's 1248 windows; --seed draws others
+            note: 160311 markers lie in 18 rules that stock blocks break too, and are not judged
+
 The same run on the routed change before its repair stage
 (``build/signoff_eco3``) failed slack as well (hold -0.5 ps at FF on one scan
 path) and read 264 slew misses; its DRC run was stopped when the repaired

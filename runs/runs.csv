@@ -101,3 +101,4 @@ aggregator ECO,detailed route (full; flops above their pins; stopped in round 3)
 aggregator ECO,placement with port columns and laid repeaters (estimates),18.8,,0.9,,,,,800d9a6,aggregator_eco.rst
 aggregator ECO,detailed route (full; port columns and laid repeaters; 12 threads),,,,2337,0,,,19a6882,aggregator_eco.rst
 aggregator ECO,repair on the routed wires and final (func),13.8,0.0,3.3,,0,105615,37637,19a6882,aggregator_eco.rst
+aggregator ECO,sign-off (build/signoff_eco4; DRC in 250 windows),13.8,,3.3,,0,,,19a6882,aggregator_eco.rst

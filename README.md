@@ -37,12 +37,12 @@ south edge, their 133 input flops and port cells follow them into columns of
 the south channel, the long nets to the distribution stage are laid along the
 south channel with their own repeaters, and the whole top is routed again in
 detail (0 violations) and repaired on the routed wires. 1,781 of the top's
-38,199 cells (4.7%) are added or moved. Its sign-off run passes setup and
-hold in both modes at every corner at its own budgets, routing, LVS, the
-frozen-design check, equivalence, the RTL comparison, gate-level simulation
-and power. It misses the slew limit on 17 pins, the clock-pin slew limit at
-TT on 13 moved flops (80.6 ps against 60 ps) and the IR limit on VDD (1.92%
-against 1.5%, in the output stage).
+38,199 cells (4.7%) are added or moved. Its sign-off run passes setup and hold
+in both modes at every corner at its own budgets, routing, LVS, the frozen-
+design check, equivalence, the RTL comparison, gate-level simulation, power
+and DRC in the deck's 250 windows. It misses the slew limit on 17 pins, the
+clock-pin slew limit at TT on 13 moved flops (80.6 ps against 60 ps) and the
+IR limit on VDD (1.92% against 1.5%, in the output stage).
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
@@ -61,7 +61,7 @@ commit 19a6882) and its sign-off run `build/signoff_eco4`.
 | Top setup / hold, base | no negative slack | +9.9 ps at SS / +14.3 ps at SS and +3.0 ps at FF, both modes | `signoff`, `runs/aggregator_route.rst` |
 | Top setup / hold, ECO | no negative slack at its own budgets | +13.8 ps at SS / +13.8 ps at SS and +3.3 ps at FF, both modes | `signoff`, `runs/aggregator_eco.rst` |
 | Top routing | no overflow, no router violation | base and ECO: no router violation, no open or short (ECO: CUGR wire overflow 2,337 against the base's 2,240 before detailed routing) | `signoff` |
-| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (eighth pass); ECO DRC running at this commit (`build/signoff_eco4/drc`) | `signoff` |
+| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (eighth pass); ECO DRC passes in the deck's 250 windows (`build/signoff_eco4/drc`) | `signoff` |
 | Clock insertion | at most 595 ps | 550.9 ps flat at SS to the farthest register (in `u_merge`), eighth pass; ECO 552.7 ps | `make clock-skew` |
 | Skew across partitions | at most 100 ps | 80.8 ps flat at SS from the earliest register to the latest (470.1 to 550.9 ps); means: top 501.9 ps, normalizers 498.9 to 528.6 ps, merge 514.5 ps; ECO 77.2 ps | `make clock-skew` |
 | Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps; ECO 80.6 ps at 13 moved flops | `signoff` |
@@ -93,8 +93,9 @@ except the normalizer's IR drop, and at the top (base revision) setup and
 hold, routing, LVS, DRC in the deck's windows, equivalence, gate-level
 simulation, power, the clock checks, clock insertion and skew across
 partitions, the SLVT share, the channels and the scan flush; in the ECO
-revision, its route, setup and hold at its own budgets, LVS, the frozen-design
-check, the scan flush and the SLVT share.
+revision, its route, setup and hold at its own budgets, LVS, DRC in the deck's
+windows, the frozen-design check, clock insertion and skew, the scan flush
+and the SLVT share.
 
 Open: the normalizer's IR drop; at the top, 24 slew misses, the VDD drop in
 the output stage (1.64% against 1.5%), and flat timing, which finds a setup
