@@ -38,11 +38,11 @@ the south channel, the long nets to the distribution stage are laid along the
 south channel with their own repeaters, and the whole top is routed again in
 detail (0 violations) and repaired on the routed wires. 1,781 of the top's
 38,199 cells (4.7%) are added or moved. Its sign-off run passes setup and hold
-in both modes at every corner at its own budgets, routing, LVS, the frozen-
-design check, equivalence, the RTL comparison, gate-level simulation, power
-and DRC in the deck's 250 windows. It misses the slew limit on 17 pins, the
-clock-pin slew limit at TT on 13 moved flops (80.6 ps against 60 ps) and the
-IR limit on VDD (1.92% against 1.5%, in the output stage).
+in both modes at every corner at its own budgets, routing, LVS, the
+frozen-design check, equivalence, the RTL comparison, gate-level simulation,
+power and DRC in the deck's 250 windows. It misses the slew limit on 17 pins,
+the clock-pin slew limit at TT on 13 moved flops (80.6 ps against 60 ps) and
+the IR limit on VDD (1.92% against 1.5%, in the output stage).
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
