@@ -170,7 +170,7 @@ $(eval $(call aggregator_backend_stage,fill,flow/common/fill.tcl,route_detail,5_
 $(eval $(call aggregator_backend_stage,extract,flow/common/extract.tcl,fill,5_3_fill.odb,5_3_fill.spef))
 $(eval $(call aggregator_backend_stage,route_eco,flow/aggregator/route_repair.tcl,extract,5_3_fill.spef,5_4_eco.odb,flow/aggregator/route_changed.tcl))
 $(eval $(call aggregator_backend_stage,extract_repaired,flow/common/extract.tcl,route_eco,5_4_eco.odb,5_4_eco.spef,,EXTRACT_FROM=5_4_eco))
-$(eval $(call aggregator_backend_stage,route_drive,flow/aggregator/route_drive.tcl,extract_repaired,5_4_eco.spef,5_5_drive.odb,flow/aggregator/route_changed.tcl))
+$(eval $(call aggregator_backend_stage,route_drive,flow/aggregator/route_drive.tcl,extract_repaired,5_4_eco.spef,5_5_drive.odb,flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl))
 $(eval $(call aggregator_backend_stage,south_strap,flow/aggregator/south_strap.tcl,route_drive,5_5_drive.odb,5_6_strap.odb))
 $(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,south_strap,5_6_strap.odb,6_final.odb))
 

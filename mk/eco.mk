@@ -49,7 +49,7 @@ $(ECO_BUILD)/5_3_fill.spef: $(ECO_BUILD)/extract.stamp $(ECO_BUILD)/5_3_fill.odb
 
 # Repair slew, setup and hold on the routed wires, and route the changed nets among the kept ones
 $(ECO_BUILD)/eco_repair.stamp: $(ECO_BUILD)/extract.stamp FORCE
-	$(call eco_stamp,flow/aggregator/eco_repair.tcl flow/aggregator/route_changed.tcl $(ECO_COMMON) $(ECO_BUILD)/extract.stamp)
+	$(call eco_stamp,flow/aggregator/eco_repair.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl $(ECO_COMMON) $(ECO_BUILD)/extract.stamp)
 
 $(ECO_BUILD)/5_4_eco.odb: $(ECO_BUILD)/eco_repair.stamp $(ECO_BUILD)/5_3_fill.spef
 	@echo "eco: repair"
@@ -67,7 +67,7 @@ $(ECO_BUILD)/5_4_eco.spef: $(ECO_BUILD)/extract_repaired.stamp $(ECO_BUILD)/5_4_
 		-threads $(ECO_THREADS) flow/common/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_repaired.log
 
 $(ECO_BUILD)/route_drive.stamp: $(ECO_BUILD)/extract_repaired.stamp FORCE
-	$(call eco_stamp,flow/aggregator/route_drive.tcl flow/aggregator/route_changed.tcl $(ECO_COMMON) $(ECO_BUILD)/extract_repaired.stamp)
+	$(call eco_stamp,flow/aggregator/route_drive.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl $(ECO_COMMON) $(ECO_BUILD)/extract_repaired.stamp)
 
 $(ECO_BUILD)/5_5_drive.odb: $(ECO_BUILD)/route_drive.stamp $(ECO_BUILD)/5_4_eco.spef
 	@echo "eco: drive repair"

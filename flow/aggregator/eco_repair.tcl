@@ -4,6 +4,7 @@ source flow/aggregator/load.tcl
 source flow/aggregator/backend.tcl
 source flow/common/corners.tcl
 source flow/aggregator/route_changed.tcl
+source flow/aggregator/route_around.tcl
 read_db $build/5_3_fill.odb
 use_view_copies
 read_libraries
@@ -27,13 +28,6 @@ set places {}
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-
-# Changes are routed globally from here, by FastRoute on the kept wires
-set_routing_layers -signal $signal_layers -clock $clock_layers
-dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental -allow_congestion
 
 # Repair slew and capacitance on the routed wires. The long nets of the change start at the moved flops,
 # whose QN drives the first leg of each net, and the full route lengthened some of the base's nets. The
@@ -138,8 +132,8 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Clear the wires of the nets that reach a changed cell or lost a load to a buffer, and route them among
-# the kept ones
+# Clear the wires of the nets that reach a changed cell or lost a load to a buffer, and of the nets around
+# the changed cells, and route them among the kept ones
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -148,6 +142,10 @@ foreach inst $changed {
         }
     }
 }
+set changed_nets [dict keys $touched]
+foreach name [nets_around $changed 8.0 2.0] {
+    dict set touched $name 1
+}
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -155,7 +153,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco: wires of [dict size $touched] nets cleared"
-global_route -end_incremental -allow_congestion
+guide_changed_nets $changed_nets
 clear_clock_port_nets
 detail_route_open_nets $build/reports/eco_repair_drc.rpt
 

@@ -4,6 +4,7 @@ source flow/aggregator/load.tcl
 source flow/aggregator/backend.tcl
 source flow/common/corners.tcl
 source flow/aggregator/route_changed.tcl
+source flow/aggregator/route_around.tcl
 read_db $build/5_4_eco.odb
 use_view_copies
 read_libraries
@@ -46,8 +47,13 @@ foreach line [split $report "\n"] {
 }
 puts "drive: [dict size $weak] nets over the limits"
 
+# Master of every instance before the changes
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # Drive each of them from a strong buffer beside its driver, so that the long route hangs on the buffer
-global_route -start_incremental -allow_congestion
 set added {}
 set touched {}
 foreach name [dict keys $weak] {
@@ -86,7 +92,40 @@ foreach name [dict keys $weak] {
 puts [format "drive: %d buffers added, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" [llength $added] \
     [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
 
-# Legalize with only the new buffers free to move. The fillers go out until the route is done.
+# Size the top's own cells for setup with a margin. Flat timing reads the port paths against the mean
+# arrival of every port register of the flat design, which on the ninth pass lay 13 ps later than the one
+# that the views give, so the sync_valid input path that passed here by 4 ps missed there by 11 ps.
+set setup_margin 20.0
+set_dont_use {*_SL}
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+set resized 0
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [lsearch -exact $added $inst] >= 0} continue
+    set before [dict get $masters $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} continue
+    if {[footprint $before] eq [footprint $after]} {
+        incr swapped
+        continue
+    }
+    lappend added $inst
+    incr resized
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set touched [[$iterm getNet] getName] 1
+        }
+    }
+}
+puts [format "drive: %d cells resized, %d swapped to another threshold, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
+    $resized $swapped [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
+
+# Legalize with only the new and resized cells free to move. The fillers go out until the route is done.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -101,30 +140,11 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Clear the signal nets of the cells around each new buffer too. With only the split nets cleared, the
-# router stopped with DRT-1231 on a kept scan enable pin 7 um from a new buffer, a pin that it reaches
-# once its net is routed afresh.
-set reach_x 8000
-set reach_y 2000
-set neighbours 0
-foreach buffer $added {
-    set box [$buffer getBBox]
-    foreach inst [$block getInsts] {
-        if {$inst eq $buffer || [[$inst getMaster] isBlock]} continue
-        set other [$inst getBBox]
-        if {[$other xMax] < [$box xMin] - $reach_x || [$other xMin] > [$box xMax] + $reach_x ||
-            [$other yMax] < [$box yMin] - $reach_y || [$other yMin] > [$box yMax] + $reach_y} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || ![llength [$net getGuides]]} continue
-            dict set touched [$net getName] 1
-        }
-        incr neighbours
-    }
+# Clear the nets around the changed cells too, and route the cleared nets
+set changed_nets [dict keys $touched]
+foreach name [nets_around $added 8.0 2.0] {
+    dict set touched $name 1
 }
-puts "drive: $neighbours cells around the new buffers"
-
-# Route the split nets among the kept wires
 foreach name [dict keys $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -132,7 +152,7 @@ foreach name [dict keys $touched] {
     }
 }
 puts "drive: wires of [dict size $touched] nets cleared"
-global_route -end_incremental -allow_congestion
+guide_changed_nets $changed_nets
 clear_clock_port_nets
 detail_route_open_nets $build/reports/route_drive_drc.rpt
 

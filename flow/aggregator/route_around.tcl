@@ -1,0 +1,69 @@
+# Aggregator top, route of the nets around changed cells
+
+# Name the signal nets of the cells within reach_x and reach_y um of any of the given cells. The detailed
+# router, working among kept wires, stopped with DRT-1231 on kept scan enable pins near new cells (7 um from
+# a drive buffer on the base, and in the ECO's repair), pins that it reaches once their nets are routed afresh.
+proc nets_around {cells reach_x reach_y} {
+    set block [ord::get_db_block]
+    set reach_x [ord::microns_to_dbu $reach_x]
+    set reach_y [ord::microns_to_dbu $reach_y]
+    set nets {}
+    set neighbours 0
+    foreach cell $cells {
+        set box [$cell getBBox]
+        foreach inst [$block getInsts] {
+            if {$inst eq $cell || [[$inst getMaster] isBlock]} continue
+            set other [$inst getBBox]
+            if {[$other xMax] < [$box xMin] - $reach_x || [$other xMin] > [$box xMax] + $reach_x ||
+                [$other yMax] < [$box yMin] - $reach_y || [$other yMin] > [$box yMax] + $reach_y} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || ![llength [$net getGuides]]} continue
+                dict set nets [$net getName] 1
+            }
+            incr neighbours
+        }
+    }
+    puts "route: $neighbours cells around [llength $cells] changed ones"
+    return [dict keys $nets]
+}
+
+# Route every net globally with CUGR, as the full route did, then give every net but the given ones its own
+# guides back, so that only the nets whose pins changed take new ones. The nets cleared around the changed
+# cells keep theirs, since CUGR, routing every net afresh over the added cells, laid some of them two to three
+# times as long as their old wires, and 35 pins came out over the slew limit. FastRoute, incremental on the
+# kept wires, does not use M7 over the merge: it sent a drive buffer's net round the merge's east end on M2
+# and M4, 400 um for a 31 um span, with 1.2 ns of slew at its load.
+proc guide_changed_nets {changed} {
+    global signal_layers clock_layers layer_adjustments
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set fresh {}
+    foreach name $changed {
+        dict set fresh $name 1
+    }
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $fresh [$net getName]] || ![llength [$net getGuides]]} continue
+        dict set kept [$net getName] [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+    }
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    set_global_routing_layer_adjustment M1 1.0
+    set_routing_layers -signal M1-[lindex [split $signal_layers -] 1] -clock $clock_layers
+    global_route -use_cugr -allow_congestion -verbose
+    foreach {name guides} $kept {
+        set net [$block findNet $name]
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1
+            odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::Rect x $x0 $y0 $x1 $y1] 0
+        }
+    }
+    puts "route: [dict size $fresh] changed nets take new guides, [dict size $kept] nets their own"
+}
