@@ -170,7 +170,30 @@ $(eval $(call aggregator_backend_stage,fill,flow/common/fill.tcl,route_detail,5_
 $(eval $(call aggregator_backend_stage,extract,flow/common/extract.tcl,fill,5_3_fill.odb,5_3_fill.spef))
 $(eval $(call aggregator_backend_stage,route_eco,flow/aggregator/route_repair.tcl,extract,5_3_fill.spef,5_4_eco.odb,flow/aggregator/route_changed.tcl))
 $(eval $(call aggregator_backend_stage,extract_repaired,flow/common/extract.tcl,route_eco,5_4_eco.odb,5_4_eco.spef,,EXTRACT_FROM=5_4_eco))
-$(eval $(call aggregator_backend_stage,route_drive,flow/aggregator/route_drive.tcl,extract_repaired,5_4_eco.spef,5_5_drive.odb,flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl))
+
+# Run a stage that routes among kept wires: command, log, file of unreached pins. When the detailed router
+# stops with DRT-1231 on a pin that has no access point, the pin goes into the file and the stage runs again
+# with that pin's cell and the cells around it cleared as well, up to three more times.
+define route_attempts
+rm -f $(3); for attempt in 1 2 3 4; do \
+	set -o pipefail; if $(1) 2>&1 | tee $(2); then break; fi; \
+	pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(2) | head -n 1); \
+	if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+	mv $(2) $(2).$$attempt; \
+	echo "$$pin" >> $(3); \
+	echo "route: attempt $$attempt stopped at $$pin, which has no access point; it is cleared in the next"; \
+done
+endef
+
+$(AGGREGATOR_BUILD)/route_drive.stamp: $(AGGREGATOR_BUILD)/extract_repaired.stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
+	$(call aggregator_stamp,flow/aggregator/route_drive.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl \
+		$(AGGREGATOR_BACKEND) $(AGGREGATOR_BUILD)/extract_repaired.stamp,$(AGGREGATOR_LATENCY_ENV))
+
+$(AGGREGATOR_BUILD)/5_5_drive.odb: $(AGGREGATOR_BUILD)/route_drive.stamp $(AGGREGATOR_BUILD)/5_4_eco.spef
+	@echo "aggregator: route_drive"
+	@mkdir -p $(AGGREGATOR_BUILD)/logs $(AGGREGATOR_BUILD)/reports
+	$(call route_attempts,$(AGGREGATOR_LATENCY_ENV) $(AGGREGATOR_SHARED_ENV) openroad -no_init -no_splash -exit \
+		-threads $(AGGREGATOR_THREADS) flow/aggregator/route_drive.tcl,$(AGGREGATOR_BUILD)/logs/route_drive.log,$(AGGREGATOR_BUILD)/reports/route_drive_unreached.txt)
 $(eval $(call aggregator_backend_stage,south_strap,flow/aggregator/south_strap.tcl,route_drive,5_5_drive.odb,5_6_strap.odb))
 $(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,south_strap,5_6_strap.odb,6_final.odb))
 

@@ -53,8 +53,8 @@ $(ECO_BUILD)/eco_repair.stamp: $(ECO_BUILD)/extract.stamp FORCE
 
 $(ECO_BUILD)/5_4_eco.odb: $(ECO_BUILD)/eco_repair.stamp $(ECO_BUILD)/5_3_fill.spef
 	@echo "eco: repair"
-	set -o pipefail; $(ECO_ENV) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/aggregator/eco_repair.tcl \
-		2>&1 | tee $(ECO_BUILD)/logs/eco_repair.log
+	$(call route_attempts,$(ECO_ENV) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/aggregator/eco_repair.tcl,\
+		$(ECO_BUILD)/logs/eco_repair.log,$(ECO_BUILD)/reports/eco_repair_unreached.txt)
 
 # Extract the repaired route, and drive the nets that it leaves over the slew and capacitance limits from
 # strong buffers, as the base does
@@ -71,8 +71,8 @@ $(ECO_BUILD)/route_drive.stamp: $(ECO_BUILD)/extract_repaired.stamp FORCE
 
 $(ECO_BUILD)/5_5_drive.odb: $(ECO_BUILD)/route_drive.stamp $(ECO_BUILD)/5_4_eco.spef
 	@echo "eco: drive repair"
-	set -o pipefail; $(ECO_ENV) AGGREGATOR_REVISION=eco openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
-		flow/aggregator/route_drive.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_drive.log
+	$(call route_attempts,$(ECO_ENV) AGGREGATOR_REVISION=eco openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
+		flow/aggregator/route_drive.tcl,$(ECO_BUILD)/logs/route_drive.log,$(ECO_BUILD)/reports/route_drive_unreached.txt)
 
 # Final database, netlist and parasitics, from the shared script
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/route_drive.stamp FORCE

@@ -132,8 +132,9 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Clear the wires of the nets that reach a changed cell or lost a load to a buffer, and of the nets around
-# the changed cells, and route them among the kept ones
+# Clear the wires of the nets that reach a changed cell or lost a load to a buffer, of the cells whose pins
+# an earlier attempt could not reach, and of the nets around those cells and the changed ones, and route
+# them among the kept ones
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -143,7 +144,16 @@ foreach inst $changed {
     }
 }
 set changed_nets [dict keys $touched]
-foreach name [nets_around $changed 8.0 2.0] {
+set unreached [unreached_cells $build/reports/eco_repair_unreached.txt]
+foreach inst $unreached {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [nets_around [concat $changed $unreached] 8.0 2.0] {
     dict set touched $name 1
 }
 foreach name [dict keys $touched] {

@@ -67,3 +67,24 @@ proc guide_changed_nets {changed} {
     }
     puts "route: [dict size $fresh] changed nets take new guides, [dict size $kept] nets their own"
 }
+
+# Cells whose pins an earlier attempt of this stage left without an access point (DRT-1231), from the file
+# that the make recipe writes when the router stops. Their nets and the nets around them are cleared too.
+proc unreached_cells {file} {
+    set cells {}
+    if {![file exists $file]} {
+        return $cells
+    }
+    set channel [open $file]
+    foreach pin [split [string trim [read $channel]] "\n"] {
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "route: no cell $name for the unreached pin $pin"
+        }
+        lappend cells $inst
+    }
+    close $channel
+    puts "route: [llength $cells] cells with pins that an earlier attempt could not reach"
+    return $cells
+}

@@ -140,9 +140,19 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Clear the nets around the changed cells too, and route the cleared nets
+# Clear the nets of the cells whose pins an earlier attempt could not reach, and the nets around those
+# cells and the changed ones, and route the cleared nets
 set changed_nets [dict keys $touched]
-foreach name [nets_around $added 8.0 2.0] {
+set unreached [unreached_cells $build/reports/route_drive_unreached.txt]
+foreach inst $unreached {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [nets_around [concat $added $unreached] 8.0 2.0] {
     dict set touched $name 1
 }
 foreach name [dict keys $touched] {
