@@ -29,6 +29,13 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Changes are routed globally from here, by FastRoute on the kept wires
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental -allow_congestion
+
 # Repair slew and capacitance on the routed wires. The long nets of the change start at the moved flops,
 # whose QN drives the first leg of each net, and the full route lengthened some of the base's nets. The
 # clock tree stays as built. Sizing and buffers use LVT and RVT only, so the SLVT share does not grow.

@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Drive each of them from a strong buffer beside its driver, so that the long route hangs on the buffer
+# Drive each of them from a strong buffer beside its driver, so that the long route hangs on the buffer.
+# FastRoute follows the changes from here.
+global_route -start_incremental -allow_congestion
 set added {}
 set touched {}
 foreach name [dict keys $weak] {
