@@ -301,3 +301,44 @@ table. Its full detailed route converged in 76.8 minutes (21,957, 4,085,
 2,722, 133, 7, 5, 5 and 0 violations, no antenna violation). Its repair,
 drive and final stages and its sign-off have not run yet, so every figure
 above the probe's is that of the build on the eighth pass.
+
+Repair on the ninth pass's base
+-------------------------------
+
+The repair stage of that build (flow of commit 2d8d10d) stopped three minutes
+into the first round of its detailed route:
+
+::
+
+    eco: after repair of the design rules, 11 slew and 0 capacitance violations
+    eco: 4 hold buffers added
+    eco: 7 cells added or resized
+    [ERROR DRT-1231] Pin u_snapshot_copy.snapshot\[235\]$_DFF_P_/SE does not have access point
+
+The pin's net (28 pins, from ``wire7624``) kept its wires, and its cell lies
+at x 203.4 um in the south channel, 65 um from the nearest of the seven changed
+cells. A probe that also cleared the nets of every cell within 8 um of the
+changed cells (as the base's drive stage does) stopped at the same pin. A
+probe that also cleared that cell's nets and the nets around it passed that
+point and stopped in the second round at
+``u_config_receiver.partition_config[391]/D``. The router raises the error
+when none of a pin's access points lies inside the window that it is working
+on. Why pins of kept nets so far from the changes enter such windows was not
+found.
+
+The make recipes of the stages that route among kept wires (the ECO's repair
+and drive, and the base's drive) therefore retry (commit c4ba82d): when a
+stage stops with DRT-1231, the pin goes into ``reports/STAGE_unreached.txt``
+and the stage runs again, up to three more times, with that pin's cell's nets
+and the nets around it cleared as well. Each attempt that stops costs 10 to 35
+minutes. With both pins listed from the start, the repair (commit 35d8e7d, 7
+threads, in a scratch folder) routed 3,096 nets in 35.5 minutes to 0
+violations.
+
+The drive stage was run on that result as a probe and stopped once its first
+figures were out: 5 pins over the slew limit on 3 nets, one of them the
+base's own drive net across the merge (``route_drive_net_10903``), which
+the ECO's route had kept from the ninth pass. The tenth pass's base routes
+that net across the merge on M7 (``runs/aggregator_route.rst``), so the build
+on the ninth pass's base was not taken further. The rebuild on the tenth
+pass's base (``make final-aggregator-eco``, 8 threads) started at once.

@@ -969,3 +969,130 @@ The one slew miss needs a second drive round with its own route (CUGR's
 guides, as the ECO's route stage uses, rather than FastRoute's, which keep
 the long way round), or a repeater in the south channel below the net's
 load.
+
+Tenth pass: the drive stage's routes and a setup margin
+-------------------------------------------------------
+
+The tenth pass keeps the ninth pass's databases up to the extracted route
+repair (``5_4_eco.odb`` and its SPEF) and runs the drive stage again with
+three changes (flow of commit 35d8e7d):
+
+- The stage's changed nets are routed globally by both FastRoute
+  (incremental on the kept wires, as before) and CUGR, and each takes the
+  shorter of its two routes (``guide_changed_nets`` in
+  ``flow/aggregator/route_around.tcl``). The nets cleared around the new
+  cells keep their own guides.
+- The top's own cells are sized for setup with a margin of 20 ps, by which
+  flat timing reads the port paths worse than the views (the ``sync_valid``
+  path passed by 4 ps here and failed by 11 ps flat).
+- A stage that stops with DRT-1231 runs again with the pin's cell cleared
+  (commit c4ba82d, for the ECO's repair; ``runs/aggregator_eco.rst``). The
+  base's drive stage routed at its first attempt.
+
+Two tries came first, each to the final timing (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Guides of the changed nets
+     - Guides of the nets cleared around them
+     - Pins over the slew limit (final, SS)
+   * - Ninth pass
+     - FastRoute
+     - FastRoute
+     - 1, 1.218 ns (``_25035_/A``)
+   * - First
+     - CUGR
+     - CUGR
+     - 35, worst 434 ps
+   * - Second (commit 032d224)
+     - CUGR
+     - their own
+     - 5, worst 379 ps
+   * - Tenth pass (commit 35d8e7d)
+     - the shorter of FastRoute's and CUGR's
+     - their own
+     - 0
+
+In the first try, CUGR routed every cleared net afresh around the ninth
+pass's 1,032 added hold buffers, and laid many of them two to three times as
+long as their old wires (the input net of ``wire7844``, 276 um against 90).
+In the second, the drive buffer that follows the snapshot register
+``u_snapshot_capture.snapshot[1657]`` now crossed the merge on M7, but
+CUGR laid the 20-pin net of ``route_drive_10910`` in the middle channel, 84
+um from end to end, as 239 um of wire (77 um of it on M7), where FastRoute's
+route had 109 um. The tenth pass's drive log compares the two routes of each
+changed net:
+
+::
+
+    route: route_drive_net_10903, guides of 812.8 um from FastRoute and 55.9 um from CUGR
+    route: route_drive_net_10905, guides of 359.1 um from FastRoute and 182.4 um from CUGR
+    route: route_drive_net_10908, guides of 201.2 um from FastRoute and 411.5 um from CUGR
+    route: 12 changed nets, 5 of them on CUGR's guides; 41838 nets keep their own
+    route: detailed route done in 31.4 minutes, 0 violations
+
+The setup sizing swapped two cells to LVT and resized none
+(``drive: 0 cells resized, 2 swapped to another threshold, setup 31.7 ps at
+SS``). The final timing of the flow (``build/aggregator/reports/final_*.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth pass
+     - Tenth pass
+   * - Setup at SS, func
+     - +1.6 ps
+     - +25.4 ps
+   * - Hold at FF, func / shift
+     - +1.8 ps / +4.2 ps
+     - +1.7 ps / +4.2 ps
+   * - Pins over the slew or capacitance limit
+     - 1
+     - 0
+
+The sign-off run of this pass (``build/signoff_top12``, the main set in one
+run, IR and DRC in runs of their own) passes every check that it ran. The
+main set failed only the pending row for the old slew miss, which is now
+removed (electrical alone was then run again, ``build/signoff_top12/electrical``):
+
+::
+
+    fail pending/*: nothing fails under the pending row aggregator:electrical: remove the row
+    pass slew/func/SS: 0 pins over; worst u_event_counters.g_single[27].count[13]$_SDFFE_PP0P_/SE 0.2963 ns (at most 0.32)
+    pass setup/func/SS: 0.025894 ns (at least 0), sync_valid to u_sync_distribution.input_valid$_SDFF_PP0_/D
+    pass hold/func/FF: 0.001749 ns (at least 0), u_event_counters.sync_taken_count[12]$_SDFF_PP0_/QN to u_snapshot_capture.snapshot_counters[1612]$_DFF_P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Ninth pass (``build/signoff_top11``)
+     - Tenth pass (``build/signoff_top12``)
+   * - Setup at SS
+     - +2.1 ps
+     - +25.9 ps
+   * - Hold at SS / FF, both modes
+     - +14.1 ps / +1.8 ps
+     - +13.4 ps / +1.7 ps
+   * - Pins over the slew limit
+     - 1 (1.218 ns)
+     - 0 (worst 0.296 ns against 0.32)
+   * - Clock-pin slew at TT
+     - 26.5 ps
+     - 26.5 ps
+   * - IR drop, VDD / VSS
+     - 1.13% / 1.19%
+     - 1.13% / 1.19%
+   * - DRC in the deck's 250 windows
+     - pass (94 minutes, 5 cores)
+     - pass (57 minutes, 5 cores)
+
+The DRC run reports 157,395 markers in the 18 rules that stock blocks break
+too, which it does not judge. The top's own checks on this pass are in
+``runs/own_checks.rst``. The top still cannot pass a whole sign-off run: its
+``levels`` check needs each hardened block to have passed one, and the
+normalizer has not (its IR drop, ``signoff/pending``). No whole run of the
+top was made.

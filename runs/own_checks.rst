@@ -248,3 +248,25 @@ placed that port's register beside its pin, and its route did not converge
 (``runs/aggregator_route.rst``); the ECO revision moves the register in any
 case.
 
+
+Tenth pass of the top
+---------------------
+
+The own checks ran on the top's tenth pass (flow of commit 35d8e7d) in the
+same way. The bad-input cases were not run again.
+
+==============  ====================================================================
+Check           Result
+==============  ====================================================================
+Scan flush      ``scan: PASS, 22 chains flushed`` (and 4 for each partition)
+SLVT share      ``slvt: flat, 325977 cells, 64934 SLVT, 19.92%``, PASS
+Routed outline  utilization 51.8% and 46.7%, channels 11.880 um, PASS
+Clock skew      insertion 551.7 ps, skew 80.6 ps at SS, PASS
+Flat timing     PASS at SS and FF in both modes: func setup +5.4 ps at SS, hold +1.1 ps at FF
+==============  ====================================================================
+
+The worst flat setup path is still the ``sync_valid`` port path, now +5.4 ps
+at SS, where sign-off reads +25.9 ps. Flat timing reads it 20.5 ps worse
+(13 ps on the ninth pass), which the drive stage's 20 ps setup margin only
+just covers. The worst flat hold is +1.1 ps at FF in both modes, on a path
+at the boundary of ``u_normalizer_3``.

@@ -109,3 +109,10 @@ aggregator,drive repair and south strap (ninth pass; 10 threads; final func),1.6
 aggregator,sign-off (ninth pass; build/signoff_top11; DRC in 250 windows),2.1,0.0,1.8,,0,105573,37650,a32c8e7,aggregator_route.rst
 aggregator ECO,placement (on the ninth pass; flops beside their leaves; estimates),18.8,,2.0,,,,,a32c8e7,aggregator_eco.rst
 aggregator ECO,detailed route (full; on the ninth pass; 7 threads),,,,2375,0,,,a32c8e7,aggregator_eco.rst
+aggregator,drive repair (tenth pass first try; CUGR guides on every cleared net; 8 threads; final func; 35 pins over the slew limit),31.9,0.0,1.5,,0,,,uncommitted,aggregator_route.rst
+aggregator,drive repair (tenth pass second try; CUGR guides on the changed nets; 8 threads; final func; 5 pins over the slew limit),25.6,0.0,1.7,,0,,,032d224,aggregator_route.rst
+aggregator,drive repair and south strap (tenth pass; shorter of FastRoute's and CUGR's guides; 8 threads; final func),25.4,0.0,1.7,,0,105573,37650,35d8e7d,aggregator_route.rst
+aggregator,sign-off (tenth pass; build/signoff_top12; DRC in 250 windows),25.9,0.0,1.7,,0,105573,37650,35d8e7d,aggregator_route.rst
+aggregator ECO,route repair (on the ninth pass; DRT-1231 at a kept scan enable twice),,,,,,,,2d8d10d,aggregator_eco.rst
+aggregator ECO,route repair probe (on the ninth pass; two unreached pins cleared; 7 threads),,,,,0,,,35d8e7d,aggregator_eco.rst
+aggregator ECO,detailed route (full; on the tenth pass; 8 threads; 45.5 minutes),,,,2375,0,,,35d8e7d,aggregator_eco.rst

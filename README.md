@@ -22,65 +22,69 @@ The top is not signed off. **The RTL is frozen at commit f0e3a4a**
 (`runs/rtl_freeze_review.rst`), with the die at 512.352 x 238.95 um
 (122,427 um2).
 
-The top's ninth pass (flow of commit a32c8e7) keeps the eighth pass's
-placement, tree and route and changes what follows the route: the route
-repair gives paths between partitions 27 ps more hold target, the views'
-measured optimism there, and repairs slew on the routed wires; a drive stage
-buffers the nets that the extracted route leaves over the slew limit; and a
-last stage adds a VDD strap on M8 along the south channel. Its sign-off run
-(`build/signoff_top11`) passes setup and hold in both modes at every corner,
-routing, LVS, equivalence, the RTL comparison, gate-level simulation, power,
-the grid, the clock checks and the IR drop (1.13% on VDD, 1.19% on VSS,
-against 1.5%). It misses the slew limit on one pin, on the drive stage's own
-net. DRC passes in the deck's 250 windows (`runs/aggregator_route.rst`).
+The top's tenth pass (flow of commit 35d8e7d) keeps the eighth pass's
+placement, tree and route and the ninth pass's route repair, which gives
+paths between partitions 27 ps more hold target and repairs slew on the
+routed wires. Its drive stage buffers the nets that the extracted route
+leaves over the slew limit and routes each changed net on the shorter of
+FastRoute's and CUGR's routes, and sizes the top's cells for setup with 20 ps
+of margin; a last stage adds a VDD strap on M8 along the south channel. Its
+sign-off runs (`build/signoff_top12`: the main set, IR and DRC) pass every
+check that they ran: setup and hold in both modes at every corner, slew and
+capacitance, routing, LVS, equivalence, the RTL comparison, gate-level
+simulation, power, the grid, the clock checks, the IR drop (1.13% on VDD,
+1.19% on VSS, against 1.5%) and DRC in the deck's 250 windows
+(`runs/aggregator_route.rst`). No whole run of the top was made, since its
+`levels` check needs the normalizer to have passed one.
 
 The ECO revision (`runs/aggregator_eco.rst`) is built on the base's routed
 database by `make final-aggregator-eco`: the sync pins move to the south
 edge, their 133 input flops and port cells follow them into the south
-channel, the long nets to the distribution stage are laid along the south
-channel with their own repeaters, and the whole top is routed again in detail
-and repaired on the routed wires. Its last build was on the eighth pass's
-base, with the placement stage of commit 800d9a6: 1,781 of the top's 38,199
-cells (4.7%) added or moved, setup and hold met in both modes at every corner
-at its own budgets, routing, LVS, the frozen-design check, equivalence, the
-RTL comparison, gate-level simulation, power and DRC in the deck's 250
-windows passed, and the slew limit (17 pins), the clock-pin slew limit at TT
-(13 moved flops, 80.6 ps against 60 ps) and the IR limit on VDD (1.92%)
-missed. The placement stage now puts each moved flop beside its clock leaf's
-driver and joins its scan enable to the output stage's, which a probe on the
-eighth pass's base puts at 30.1 ps of clock-pin slew at SS (estimate). Its
-build on the ninth pass's base has reached the route (0 violations) and is
-not yet repaired or signed off.
+channel, beside the output stage's clock leaves, the long nets to the
+distribution stage are laid along the south channel with their own
+repeaters, and the whole top is routed again in detail and repaired on the
+routed wires. Its last complete build was on the eighth pass's base, with the
+placement stage of commit 800d9a6: 1,781 of the top's 38,199 cells (4.7%)
+added or moved, setup and hold met in both modes at every corner at its own
+budgets, routing, LVS, the frozen-design check, equivalence, the RTL
+comparison, gate-level simulation, power and DRC in the deck's 250 windows
+passed, and the slew limit (17 pins), the clock-pin slew limit at TT (13
+moved flops, 80.6 ps against 60 ps) and the IR limit on VDD (1.92%) missed.
+Its repair on the ninth pass's base stopped on pins without an access point
+(DRT-1231), which the repair and drive stages now retry. The build on the
+tenth pass's base is placed (1,680 of 39,030 cells changed, 4.3%) and routed
+(0 violations); its repair, drive and final stages and its sign-off have not
+finished.
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
 partitions' are from their sign-off runs on the flow of commit 8756f9d (route
-repair) over the rebuild of commit ffa658f. The top's are from its ninth pass
-(RTL of commit f0e3a4a, flow of commit a32c8e7) and its sign-off run
-`build/signoff_top11`; the ECO revision's from its build on the eighth pass
+repair) over the rebuild of commit ffa658f. The top's are from its tenth pass
+(RTL of commit f0e3a4a, flow of commit 35d8e7d) and its sign-off runs
+`build/signoff_top12`; the ECO revision's from its build on the eighth pass
 (flow of commit 19a6882) and its sign-off run `build/signoff_eco4`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained merge rate | 1000 records per 1000 cycles | 1000 | bench run `workload` |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level on RTL (CI), on the routed partitions' netlists and on the top's ninth-pass netlist; mutants: normalizer 90% / 90%, merge 96.7% / 95%, top 93.3% / 90%; coverage: normalizer 97.9% / 97.3%, merge 100% / 100%, top 98.8% / 98.6% | `signoff`, CI |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level on RTL (CI), on the routed partitions' netlists and on the top's tenth-pass netlist; mutants: normalizer 90% / 90%, merge 96.7% / 95%, top 93.3% / 90%; coverage: normalizer 97.9% / 97.3%, merge 100% / 100%, top 98.8% / 98.6% | `signoff`, CI |
 | Normalizer setup / hold, routed | no negative slack | +16.3 ps at SS / +14.3 ps at SS and +3.2 ps at FF | `signoff`, `runs/partition_routing.rst` |
 | Merge setup / hold, routed | no negative slack | +54.3 ps at SS / +10.7 ps at SS and +3.9 ps at FF | `signoff`, `runs/partition_routing.rst` |
-| Top setup / hold, base | no negative slack | +2.1 ps at SS / +14.1 ps at SS and +1.8 ps at FF, both modes (ninth pass) | `signoff`, `runs/aggregator_route.rst` |
+| Top setup / hold, base | no negative slack | +25.9 ps at SS / +13.4 ps at SS and +1.7 ps at FF, both modes (tenth pass) | `signoff`, `runs/aggregator_route.rst` |
 | Top setup / hold, ECO | no negative slack at its own budgets | +13.8 ps at SS / +13.8 ps at SS and +3.3 ps at FF, both modes (build on the eighth pass) | `signoff`, `runs/aggregator_eco.rst` |
-| Top routing | no overflow, no router violation | base (ninth pass) and ECO: no router violation, no open or short (ECO: CUGR wire overflow 2,337 against the base's 2,240 before detailed routing) | `signoff` |
-| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (ninth pass, `build/signoff_top11/drc`); ECO DRC passes in the deck's 250 windows on its build over the eighth pass (`build/signoff_eco4/drc`) | `signoff` |
-| Clock insertion | at most 595 ps | 551.8 ps flat at SS to the farthest register (in `u_merge`), ninth pass; ECO 552.7 ps | `make clock-skew` |
-| Skew across partitions | at most 100 ps | 80.5 ps flat at SS from the earliest register to the latest (471.3 to 551.8 ps); means: top 502.1 ps, normalizers 499.1 to 529.4 ps, merge 515.5 ps (ninth pass); ECO 77.2 ps | `make clock-skew` |
-| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps (ninth pass); ECO 80.6 ps at 13 moved flops | `signoff` |
-| Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top 1 pin over the slew limit at every corner (1.218 ns at SS against 0.32; 24 on the eighth pass), ECO 17 (worst 1.741 ns), none over capacitance | `signoff` |
-| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 19.9% (ninth pass; ECO 19.9%) | `make slvt-share` |
+| Top routing | no overflow, no router violation | base (tenth pass) and ECO (build on the eighth pass): no router violation, no open or short; the ECO's full route on the tenth pass's base ended with 0 violations (CUGR wire overflow 2,375 before it) | `signoff` |
+| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (tenth pass, `build/signoff_top12/drc`); ECO DRC passes in the deck's 250 windows on its build over the eighth pass (`build/signoff_eco4/drc`) | `signoff` |
+| Clock insertion | at most 595 ps | 551.7 ps flat at SS to the farthest register (in `u_merge`), tenth pass; ECO 552.7 ps (build on the eighth pass) | `make clock-skew` |
+| Skew across partitions | at most 100 ps | 80.6 ps flat at SS from the earliest register to the latest (471.0 to 551.7 ps); means: top 502.0 ps, normalizers 499.1 to 529.3 ps, merge 515.4 ps (tenth pass); ECO 77.2 ps (build on the eighth pass) | `make clock-skew` |
+| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps (tenth pass); ECO 80.6 ps at 13 moved flops (build on the eighth pass) | `signoff` |
+| Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top passes at every corner in both modes (worst 0.296 ns against 0.32, tenth pass); ECO 17 pins over (worst 1.741 ns, build on the eighth pass); none over capacitance | `signoff` |
+| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 19.9% (tenth pass; ECO 19.9%) | `make slvt-share` |
 | Utilization | normalizer 52%, merge 50%, routed | normalizer 51.8%, merge 46.7% | `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | 11.88 um on the routed top | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: ninth pass, and the ECO build on the eighth) | `make scan-flush` |
-| Flat timing across the hierarchy | no negative slack, every boundary path | FAIL: base setup -10.9 ps at SS on the `sync_valid` port path; hold passes at SS and FF in both modes (+1.7 ps at FF, ninth pass; the eighth pass failed by 20.2 ps); ECO build on the eighth pass: hold -19.7 ps at FF | `make flat-timing` |
-| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.13% VDD / 1.19% VSS against its 1.5% (ninth pass); ECO 1.92% VDD (before the strap) | `signoff` |
-| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | on the eighth pass's base: 1,781 cells (4.7%); routed and repaired; not signed off (slew, clock-pin slew, IR); not yet built on the ninth pass | `runs/aggregator_eco.rst` |
+| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: tenth pass, and the ECO build on the eighth) | `make scan-flush` |
+| Flat timing across the hierarchy | no negative slack, every boundary path | base passes at SS and FF in both modes: setup +5.4 ps at SS (the `sync_valid` port path), hold +1.1 ps at FF (tenth pass); ECO build on the eighth pass: hold -19.7 ps at FF | `make flat-timing` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.13% VDD / 1.19% VSS against its 1.5% (tenth pass); ECO 1.92% VDD (build on the eighth pass, before the strap) | `signoff` |
+| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | on the tenth pass's base: 1,680 cells (4.3%), placed and routed, repair not finished; its last complete build (eighth pass's base) was not signed off (slew, clock-pin slew, IR) | `runs/aggregator_eco.rst` |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
 synthesized cells against 21,000, the merge at 38,197 against 23,000, and
@@ -97,25 +101,25 @@ testbench with its reference model, coverage in CI, the RTL freeze, the
 constraints of every level and mode, the partitions' flow to GDS and views
 with their route repair, buffers at every partition port, the partitions'
 timing, utilization and clock checks, every sign-off check of the partitions
-except the normalizer's IR drop, and at the top (base revision, ninth pass)
-setup and hold, routing, LVS, DRC in the deck's windows, equivalence, gate-level simulation,
-power, the clock checks, the IR drop, clock insertion and skew across
-partitions, the SLVT share, the channels, the scan flush and flat hold at
-every corner; in the ECO revision's build on the eighth pass, its route, setup
-and hold at its own budgets, LVS, DRC in the deck's windows, the
-frozen-design check, clock insertion and skew, the scan flush and the SLVT
-share.
+except the normalizer's IR drop, and at the top (base revision, tenth pass)
+every sign-off check that was run (setup and hold, slew and capacitance,
+routing, LVS, DRC in the deck's windows, equivalence, gate-level simulation,
+power, the clock checks, the IR drop) and every own check (clock insertion
+and skew across partitions, the SLVT share, the channels, the scan flush
+and flat timing at every corner in both modes); in the ECO revision's build
+on the eighth pass, its route, setup and hold at its own budgets, LVS, DRC in
+the deck's windows, the frozen-design check, clock insertion and skew, the
+scan flush and the SLVT share.
 
-Open: the normalizer's IR drop; at the top, one pin over the slew limit (the
-drive stage's own net) and the flat setup miss on the `sync_valid` port path
-(-10.9 ps at SS, `runs/own_checks.rst`); and the ECO revision, which has not
-been built on the ninth pass's base. Its build on the eighth pass missed the
-slew limit on 17 pins, the clock-pin slew limit on 13 moved flops, the VDD
-drop in the output stage (1.92%) and flat hold on the leaf paths, which the
-placement and repair changes since then and the ninth pass's base address
-without a build to show it. `runs/partition_routing.rst`,
-`runs/aggregator_route.rst` and `runs/aggregator_eco.rst` give the causes and
-the next steps.
+Open: the normalizer's IR drop, and with it a whole sign-off run of the top
+(its `levels` check); and the ECO revision, whose build on the tenth pass's
+base has not finished its repair, drive and final stages or been signed off.
+Its build on the eighth pass missed the slew limit on 17 pins, the clock-pin
+slew limit on 13 moved flops, the VDD drop in the output stage (1.92%) and
+flat hold on the leaf paths, which the placement, repair and drive changes
+since then and the tenth pass's base address without a finished build to
+show it. `runs/partition_routing.rst`, `runs/aggregator_route.rst` and
+`runs/aggregator_eco.rst` give the causes and the next steps.
 
 ## Using it
 
