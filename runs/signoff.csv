@@ -2,11 +2,11 @@ name,figure,value
 aggregator,cell_area_um2,5850.18
 aggregator,core_area_um2,121616
 aggregator,die_area_um2,122427
-aggregator,hold_slack_ns,0.001787
+aggregator,hold_slack_ns,0.001749
 aggregator,period_ns,1.06667
-aggregator,power_mw,7.28218
-aggregator,setup_slack_ns,0.002123
-aggregator,wire_length_um,397524
+aggregator,power_mw,7.28159
+aggregator,setup_slack_ns,0.025894
+aggregator,wire_length_um,396813
 aggregator_eco,cell_area_um2,5892.42
 aggregator_eco,core_area_um2,121616
 aggregator_eco,die_area_um2,122427
