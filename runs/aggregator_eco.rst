@@ -342,3 +342,92 @@ the ECO's route had kept from the ninth pass. The tenth pass's base routes
 that net across the merge on M7 (``runs/aggregator_route.rst``), so the build
 on the ninth pass's base was not taken further. The rebuild on the tenth
 pass's base (``make final-aggregator-eco``, 8 threads) started at once.
+
+Rebuild on the tenth pass's base
+--------------------------------
+
+The rebuild (``make final-aggregator-eco``, 8 threads, flow of commit
+35d8e7d) placed the same change as on the ninth pass's base (1,680 of 39,030
+cells, 4.3%, the same frozen-design table) and routed the whole top again in
+45.5 minutes (0 violations, no antenna violation). Its repair stage took two
+attempts:
+
+::
+
+    eco: on the routed wires, setup 19.2 ps at SS, hold 12.7 ps at SS and -2.6 ps at FF
+    eco: 26 slew and 0 capacitance violations
+    eco: after repair of the design rules, 3 slew and 0 capacitance violations
+    route: attempt 1 stopped at u_snapshot_capture.snapshot_status\[111\]$_DFFE_PP_/SE, which has no access point; it is cleared in the next
+    route: 13 changed nets, 6 of them on CUGR's guides; 42555 nets keep their own
+    route: detailed route done in 30.8 minutes, 0 violations
+
+The first attempt stopped six minutes into its first round, on the same
+scan enable pin as the ninth pass's first try. The second, with that cell
+and the 2,081 cells around the changed ones cleared, converged in seven rounds
+(8,317, 645, 436, 48, 12, 5, 0). The drive stage found one net left over the
+limits (``net802``, 23 loads, 3 pins over the slew limit) and buffered it:
+
+::
+
+    drive: 3 slew and 0 capacitance violations
+    drive: net802 from route_drive_11636 at 320.5 46.3 um, 23 loads
+    route: 2 changed nets, 1 of them on CUGR's guides; 42567 nets keep their own
+
+The final stage then wrote the ECO's database (38,372 cells). Its flow timing
+(``build/aggregator_eco/reports/final_*.txt``) is +19.8 ps of setup at SS and
++3.3 ps of hold at FF in func (+3.9 ps in shift), with 7 pins over the slew
+limit. A first part of its sign-off (``build/signoff_eco5``: electrical, slack,
+IR, frozen, placement and routing in one run, clocks in another) reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Build on the eighth pass's base (``build/signoff_eco4``)
+     - Build on the tenth pass's base (``build/signoff_eco5``)
+   * - Cells added, moved, removed
+     - 1,781 changed (4.7%)
+     - 726, 962, 4 (1,692 of 38,372, 4.4%)
+   * - Frozen design
+     - pass
+     - pass (0 changes to logic, clock tree and outline)
+   * - Setup at SS / hold at FF, both modes
+     - +13.8 ps / +3.3 ps
+     - +19.8 ps / +3.3 ps
+   * - Pins over the slew limit at SS
+     - 17 (worst 1.741 ns)
+     - 7 (worst 0.357 ns)
+   * - IR drop, VDD / VSS
+     - 1.92% / passes
+     - 1.28% / 1.29%
+   * - Routing
+     - pass
+     - pass (0 opens, shorts and rule violations)
+   * - Clock-pin slew at TT
+     - 80.6 ps
+     - 34.2 ps (pass)
+
+The seven pins over the slew limit are all loads of the drive stage's own net
+(``route_drive_net_11634``, a scan enable branch of 23 loads): both global
+routes of it were long (864.7 um of guides from FastRoute, 415.5 um from
+CUGR), and the one buffer at its driver does not carry that much wire. The IR
+row in ``signoff/pending`` is removed, since the drop now passes; the
+check's only failure was that row.
+
+Flat timing of the ECO's final netlists (``build/own_checks_eco``) fails hold
+at FF in func by 6.2 ps, from 19.7 ps, now on paths from the merge's root
+registers to the output stage's (``u_merge/u_root/merged_timestamp[24]`` to
+``u_output_stage.received_timestamp[24]``). Sign-off, through the merge's
+view, reads those paths as passing: the repair's 27 ps of extra hold target
+goes only to paths between two partitions, and these start in one and end at
+the top. Shift fails at FF by the same 6.2 ps on the same paths, and both
+modes pass at SS (hold +1.8 ps, setup +19.7 ps in func). Clock insertion is
+563.1 ps and skew across partitions 78.7 ps at SS, the scan flush passes on
+all 22 chains, and the SLVT share is 3.30% in the top and 19.88% flat. DRC,
+LVS, equivalence, gate-level simulation and the rebuilt check were not run on
+this build.
+
+Next steps for the ECO: give the drive stage a second buffer, at the far
+loads, for nets that one buffer cannot carry; extend the repair's extra hold
+target to paths that start at a partition's output; then the whole sign-off
+of the revision.

@@ -116,3 +116,6 @@ aggregator,sign-off (tenth pass; build/signoff_top12; DRC in 250 windows),25.9,0
 aggregator ECO,route repair (on the ninth pass; DRT-1231 at a kept scan enable twice),,,,,,,,2d8d10d,aggregator_eco.rst
 aggregator ECO,route repair probe (on the ninth pass; two unreached pins cleared; 7 threads),,,,,0,,,35d8e7d,aggregator_eco.rst
 aggregator ECO,detailed route (full; on the tenth pass; 8 threads; 45.5 minutes),,,,2375,0,,,35d8e7d,aggregator_eco.rst
+aggregator ECO,route repair (on the tenth pass; second attempt after DRT-1231; 8 threads; extracted),19.8,,2.6,,0,,,35d8e7d,aggregator_eco.rst
+aggregator ECO,drive repair and final (on the tenth pass; 8 threads; final func; 7 pins over the slew limit),19.8,0.0,3.3,,0,105656,38372,35d8e7d,aggregator_eco.rst
+aggregator ECO,sign-off first part (on the tenth pass; build/signoff_eco5; electrical fails on 7 pins),19.8,0.0,3.3,,0,,38372,35d8e7d,aggregator_eco.rst

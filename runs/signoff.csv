@@ -7,14 +7,14 @@ aggregator,period_ns,1.06667
 aggregator,power_mw,7.28159
 aggregator,setup_slack_ns,0.025894
 aggregator,wire_length_um,396813
-aggregator_eco,cell_area_um2,5892.42
+aggregator_eco,cell_area_um2,5933.16
 aggregator_eco,core_area_um2,121616
 aggregator_eco,die_area_um2,122427
-aggregator_eco,hold_slack_ns,0.003349
+aggregator_eco,hold_slack_ns,0.003266
 aggregator_eco,period_ns,1.06667
-aggregator_eco,power_mw,7.35781
-aggregator_eco,setup_slack_ns,0.013776
-aggregator_eco,wire_length_um,466844
+aggregator_eco,power_mw,7.34576
+aggregator_eco,setup_slack_ns,0.019835
+aggregator_eco,wire_length_um,467240
 merge,bench_arrival_window_end_ns,8771
 merge,bench_arrival_window_start_ns,4508
 merge,bench_merge_records_per_kcycle,1000

@@ -43,18 +43,16 @@ edge, their 133 input flops and port cells follow them into the south
 channel, beside the output stage's clock leaves, the long nets to the
 distribution stage are laid along the south channel with their own
 repeaters, and the whole top is routed again in detail and repaired on the
-routed wires. Its last complete build was on the eighth pass's base, with the
-placement stage of commit 800d9a6: 1,781 of the top's 38,199 cells (4.7%)
-added or moved, setup and hold met in both modes at every corner at its own
-budgets, routing, LVS, the frozen-design check, equivalence, the RTL
-comparison, gate-level simulation, power and DRC in the deck's 250 windows
-passed, and the slew limit (17 pins), the clock-pin slew limit at TT (13
-moved flops, 80.6 ps against 60 ps) and the IR limit on VDD (1.92%) missed.
-Its repair on the ninth pass's base stopped on pins without an access point
-(DRT-1231), which the repair and drive stages now retry. The build on the
-tenth pass's base is placed (1,680 of 39,030 cells changed, 4.3%) and routed
-(0 violations); its repair, drive and final stages and its sign-off have not
-finished.
+routed wires. Its build on the tenth pass's base (flow of commit 35d8e7d)
+changes 1,692 of the top's 38,372 cells (4.4%). The first part of its sign-off
+(`build/signoff_eco5`) passes the frozen-design check, setup and hold in both
+modes at every corner at its own budgets (+19.8 ps at SS, +3.3 ps at FF),
+routing and the IR drop (1.28% on VDD, 1.29% on VSS), and misses the slew
+limit on 7 pins, all on one drive buffer's net (worst 0.357 ns against
+0.32). The clock checks pass (clock-pin slew 34.2 ps at TT, 80.6 ps on its
+build over the eighth pass). DRC, LVS, equivalence, gate-level simulation and the
+rebuilt check were not run on it; its last build with them (on the eighth
+pass's base, `build/signoff_eco4`) passed them.
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
@@ -71,20 +69,20 @@ repair) over the rebuild of commit ffa658f. The top's are from its tenth pass
 | Normalizer setup / hold, routed | no negative slack | +16.3 ps at SS / +14.3 ps at SS and +3.2 ps at FF | `signoff`, `runs/partition_routing.rst` |
 | Merge setup / hold, routed | no negative slack | +54.3 ps at SS / +10.7 ps at SS and +3.9 ps at FF | `signoff`, `runs/partition_routing.rst` |
 | Top setup / hold, base | no negative slack | +25.9 ps at SS / +13.4 ps at SS and +1.7 ps at FF, both modes (tenth pass) | `signoff`, `runs/aggregator_route.rst` |
-| Top setup / hold, ECO | no negative slack at its own budgets | +13.8 ps at SS / +13.8 ps at SS and +3.3 ps at FF, both modes (build on the eighth pass) | `signoff`, `runs/aggregator_eco.rst` |
-| Top routing | no overflow, no router violation | base (tenth pass) and ECO (build on the eighth pass): no router violation, no open or short; the ECO's full route on the tenth pass's base ended with 0 violations (CUGR wire overflow 2,375 before it) | `signoff` |
+| Top setup / hold, ECO | no negative slack at its own budgets | +19.8 ps at SS / +14.7 ps at SS and +3.3 ps at FF, both modes (build on the tenth pass) | `signoff`, `runs/aggregator_eco.rst` |
+| Top routing | no overflow, no router violation | base (tenth pass) and ECO (build on the tenth pass): no router violation, no open or short; CUGR wire overflow before detailed routing 2,240 (base) and 2,375 (ECO's full route) | `signoff` |
 | DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (tenth pass, `build/signoff_top12/drc`); ECO DRC passes in the deck's 250 windows on its build over the eighth pass (`build/signoff_eco4/drc`) | `signoff` |
-| Clock insertion | at most 595 ps | 551.7 ps flat at SS to the farthest register (in `u_merge`), tenth pass; ECO 552.7 ps (build on the eighth pass) | `make clock-skew` |
-| Skew across partitions | at most 100 ps | 80.6 ps flat at SS from the earliest register to the latest (471.0 to 551.7 ps); means: top 502.0 ps, normalizers 499.1 to 529.3 ps, merge 515.4 ps (tenth pass); ECO 77.2 ps (build on the eighth pass) | `make clock-skew` |
-| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps (tenth pass); ECO 80.6 ps at 13 moved flops (build on the eighth pass) | `signoff` |
-| Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top passes at every corner in both modes (worst 0.296 ns against 0.32, tenth pass); ECO 17 pins over (worst 1.741 ns, build on the eighth pass); none over capacitance | `signoff` |
-| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 19.9% (tenth pass; ECO 19.9%) | `make slvt-share` |
+| Clock insertion | at most 595 ps | 551.7 ps flat at SS to the farthest register (in `u_merge`), tenth pass; ECO 563.1 ps (build on the tenth pass) | `make clock-skew` |
+| Skew across partitions | at most 100 ps | 80.6 ps flat at SS from the earliest register to the latest (471.0 to 551.7 ps); means: top 502.0 ps, normalizers 499.1 to 529.3 ps, merge 515.4 ps (tenth pass); ECO 78.7 ps (build on the tenth pass) | `make clock-skew` |
+| Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps (tenth pass); ECO 34.2 ps (build on the tenth pass) | `signoff` |
+| Slew and capacitance | Liberty's and the SDC's limits | partitions pass; top passes at every corner in both modes (worst 0.296 ns against 0.32, tenth pass); ECO 7 pins over at SS, on one drive buffer's net (worst 0.357 ns, build on the tenth pass); none over capacitance | `signoff` |
+| SLVT share | at most 28% | normalizer 21.1%, merge 27.9%, top 3.4%, flat 19.9% (tenth pass; ECO 3.3% and 19.9%) | `make slvt-share` |
 | Utilization | normalizer 52%, merge 50%, routed | normalizer 51.8%, merge 46.7% | `scripts/check_floorplan.tcl` |
 | Top channels | at most 12 um | 11.88 um on the routed top | `scripts/check_floorplan.tcl` |
-| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: tenth pass, and the ECO build on the eighth) | `make scan-flush` |
-| Flat timing across the hierarchy | no negative slack, every boundary path | base passes at SS and FF in both modes: setup +5.4 ps at SS (the `sync_valid` port path), hold +1.1 ps at FF (tenth pass); ECO build on the eighth pass: hold -19.7 ps at FF | `make flat-timing` |
-| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.13% VDD / 1.19% VSS against its 1.5% (tenth pass); ECO 1.92% VDD (build on the eighth pass, before the strap) | `signoff` |
-| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | on the tenth pass's base: 1,680 cells (4.3%), placed and routed, repair not finished; its last complete build (eighth pass's base) was not signed off (slew, clock-pin slew, IR) | `runs/aggregator_eco.rst` |
+| Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: tenth pass, and the ECO build on it) | `make scan-flush` |
+| Flat timing across the hierarchy | no negative slack, every boundary path | base passes at SS and FF in both modes: setup +5.4 ps at SS (the `sync_valid` port path), hold +1.1 ps at FF (tenth pass); ECO (build on the tenth pass): passes at SS in both modes, hold -6.2 ps at FF in both modes on the merge's root-to-output-stage paths | `make flat-timing` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.13% VDD / 1.19% VSS against its 1.5% (tenth pass); ECO 1.28% / 1.29% (build on the tenth pass) | `signoff` |
+| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | on the tenth pass's base: 726 cells added, 962 moved, 4 removed (1,692, 4.4%), frozen-design check passes; not signed off (slew on one net, flat hold at FF; DRC, LVS and the rest not run on this build) | `runs/aggregator_eco.rst` |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
 synthesized cells against 21,000, the merge at 38,197 against 23,000, and
@@ -107,18 +105,16 @@ routing, LVS, DRC in the deck's windows, equivalence, gate-level simulation,
 power, the clock checks, the IR drop) and every own check (clock insertion
 and skew across partitions, the SLVT share, the channels, the scan flush
 and flat timing at every corner in both modes); in the ECO revision's build
-on the eighth pass, its route, setup and hold at its own budgets, LVS, DRC in
-the deck's windows, the frozen-design check, clock insertion and skew, the
-scan flush and the SLVT share.
+on the tenth pass, its route, setup and hold at its own budgets, the
+frozen-design check and the IR drop (and in its build on the eighth pass, LVS
+and DRC in the deck's windows).
 
 Open: the normalizer's IR drop, and with it a whole sign-off run of the top
 (its `levels` check); and the ECO revision, whose build on the tenth pass's
-base has not finished its repair, drive and final stages or been signed off.
-Its build on the eighth pass missed the slew limit on 17 pins, the clock-pin
-slew limit on 13 moved flops, the VDD drop in the output stage (1.92%) and
-flat hold on the leaf paths, which the placement, repair and drive changes
-since then and the tenth pass's base address without a finished build to
-show it. `runs/partition_routing.rst`, `runs/aggregator_route.rst` and
+base misses the slew limit on one drive buffer's net (7 pins) and flat hold
+at FF (-6.2 ps on the merge's root-to-output-stage paths), and has not had
+DRC, LVS, equivalence, gate-level simulation or the rebuilt check.
+`runs/partition_routing.rst`, `runs/aggregator_route.rst` and
 `runs/aggregator_eco.rst` give the causes and the next steps.
 
 ## Using it
