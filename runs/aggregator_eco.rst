@@ -423,9 +423,20 @@ goes only to paths between two partitions, and these start in one and end at
 the top. Shift fails at FF by the same 6.2 ps on the same paths, and both
 modes pass at SS (hold +1.8 ps, setup +19.7 ps in func). Clock insertion is
 563.1 ps and skew across partitions 78.7 ps at SS, the scan flush passes on
-all 22 chains, and the SLVT share is 3.30% in the top and 19.88% flat. DRC,
-LVS, equivalence, gate-level simulation and the rebuilt check were not run on
-this build.
+all 22 chains, and the SLVT share is 3.30% in the top and 19.88% flat.
+
+The rest of the sign-off but DRC (``build/signoff_eco5/rest``, 12 cores)
+passes design, structure, equivalence, the grid, parasitics, the RTL
+comparison, gate-level simulation, power, LVS and the rebuilt check:
+
+::
+
+    PASS  gatesim      20 of 20 items passed, 132 s
+    PASS  lvs          7 of 7 items passed, 641 s
+
+DRC, run on its own (``build/signoff_eco5/drc``, 14 cores, 24 minutes),
+passes in the deck's 250 windows; its 165,342 markers in the 18 rules that
+stock blocks break too are not judged.
 
 Next steps for the ECO: give the drive stage a second buffer, at the far
 loads, for nets that one buffer cannot carry; extend the repair's extra hold

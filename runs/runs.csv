@@ -119,3 +119,4 @@ aggregator ECO,detailed route (full; on the tenth pass; 8 threads; 45.5 minutes)
 aggregator ECO,route repair (on the tenth pass; second attempt after DRT-1231; 8 threads; extracted),19.8,,2.6,,0,,,35d8e7d,aggregator_eco.rst
 aggregator ECO,drive repair and final (on the tenth pass; 8 threads; final func; 7 pins over the slew limit),19.8,0.0,3.3,,0,105656,38372,35d8e7d,aggregator_eco.rst
 aggregator ECO,sign-off first part (on the tenth pass; build/signoff_eco5; electrical fails on 7 pins),19.8,0.0,3.3,,0,,38372,35d8e7d,aggregator_eco.rst
+aggregator ECO,sign-off rest and DRC (on the tenth pass; build/signoff_eco5; DRC in 250 windows),19.8,0.0,3.3,,0,,38372,35d8e7d,aggregator_eco.rst

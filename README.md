@@ -50,9 +50,9 @@ modes at every corner at its own budgets (+19.8 ps at SS, +3.3 ps at FF),
 routing and the IR drop (1.28% on VDD, 1.29% on VSS), and misses the slew
 limit on 7 pins, all on one drive buffer's net (worst 0.357 ns against
 0.32). The clock checks pass (clock-pin slew 34.2 ps at TT, 80.6 ps on its
-build over the eighth pass). DRC, LVS, equivalence, gate-level simulation and the
-rebuilt check were not run on it; its last build with them (on the eighth
-pass's base, `build/signoff_eco4`) passed them.
+build over the eighth pass), and so do LVS, equivalence, the RTL comparison,
+gate-level simulation, power, the grid, the rebuilt check and DRC in the
+deck's 250 windows.
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
@@ -71,7 +71,7 @@ repair) over the rebuild of commit ffa658f. The top's are from its tenth pass
 | Top setup / hold, base | no negative slack | +25.9 ps at SS / +13.4 ps at SS and +1.7 ps at FF, both modes (tenth pass) | `signoff`, `runs/aggregator_route.rst` |
 | Top setup / hold, ECO | no negative slack at its own budgets | +19.8 ps at SS / +14.7 ps at SS and +3.3 ps at FF, both modes (build on the tenth pass) | `signoff`, `runs/aggregator_eco.rst` |
 | Top routing | no overflow, no router violation | base (tenth pass) and ECO (build on the tenth pass): no router violation, no open or short; CUGR wire overflow before detailed routing 2,240 (base) and 2,375 (ECO's full route) | `signoff` |
-| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO), top DRC passes in the deck's 250 windows (tenth pass, `build/signoff_top12/drc`); ECO DRC passes in the deck's 250 windows on its build over the eighth pass (`build/signoff_eco4/drc`) | `signoff` |
+| DRC and LVS | clean | normalizer and merge clean; top LVS clean (base and ECO, both on the tenth pass), top DRC passes in the deck's 250 windows (tenth pass, `build/signoff_top12/drc`); ECO DRC passes in the deck's 250 windows (build on the tenth pass, `build/signoff_eco5/drc`) | `signoff` |
 | Clock insertion | at most 595 ps | 551.7 ps flat at SS to the farthest register (in `u_merge`), tenth pass; ECO 563.1 ps (build on the tenth pass) | `make clock-skew` |
 | Skew across partitions | at most 100 ps | 80.6 ps flat at SS from the earliest register to the latest (471.0 to 551.7 ps); means: top 502.0 ps, normalizers 499.1 to 529.3 ps, merge 515.4 ps (tenth pass); ECO 78.7 ps (build on the tenth pass) | `make clock-skew` |
 | Clock-pin slew at TT | at most 60 ps | normalizer 55.4 ps; the merge passes; top 26.5 ps (tenth pass); ECO 34.2 ps (build on the tenth pass) | `signoff` |
@@ -82,7 +82,7 @@ repair) over the rebuild of commit ffa658f. The top's are from its tenth pass
 | Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: tenth pass, and the ECO build on it) | `make scan-flush` |
 | Flat timing across the hierarchy | no negative slack, every boundary path | base passes at SS and FF in both modes: setup +5.4 ps at SS (the `sync_valid` port path), hold +1.1 ps at FF (tenth pass); ECO (build on the tenth pass): passes at SS in both modes, hold -6.2 ps at FF in both modes on the merge's root-to-output-stage paths | `make flat-timing` |
 | Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS; merge passes; top 1.13% VDD / 1.19% VSS against its 1.5% (tenth pass); ECO 1.28% / 1.29% (build on the tenth pass) | `signoff` |
-| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | on the tenth pass's base: 726 cells added, 962 moved, 4 removed (1,692, 4.4%), frozen-design check passes; not signed off (slew on one net, flat hold at FF; DRC, LVS and the rest not run on this build) | `runs/aggregator_eco.rst` |
+| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | on the tenth pass's base: 726 cells added, 962 moved, 4 removed (1,692, 4.4%), frozen-design check passes; not signed off (slew on one net, flat hold at FF) | `runs/aggregator_eco.rst` |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
 synthesized cells against 21,000, the merge at 38,197 against 23,000, and
@@ -106,14 +106,14 @@ power, the clock checks, the IR drop) and every own check (clock insertion
 and skew across partitions, the SLVT share, the channels, the scan flush
 and flat timing at every corner in both modes); in the ECO revision's build
 on the tenth pass, its route, setup and hold at its own budgets, the
-frozen-design check and the IR drop (and in its build on the eighth pass, LVS
-and DRC in the deck's windows).
+frozen-design check, the IR drop, the clock checks, LVS, equivalence,
+gate-level simulation, the rebuilt check, clock insertion and skew, the scan
+flush, the SLVT share and DRC in the deck's windows.
 
 Open: the normalizer's IR drop, and with it a whole sign-off run of the top
 (its `levels` check); and the ECO revision, whose build on the tenth pass's
 base misses the slew limit on one drive buffer's net (7 pins) and flat hold
-at FF (-6.2 ps on the merge's root-to-output-stage paths), and has not had
-DRC, LVS, equivalence, gate-level simulation or the rebuilt check.
+at FF (-6.2 ps on the merge's root-to-output-stage paths).
 `runs/partition_routing.rst`, `runs/aggregator_route.rst` and
 `runs/aggregator_eco.rst` give the causes and the next steps.
 
