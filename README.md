@@ -45,8 +45,9 @@ distribution stage are laid along the south channel with their own
 repeaters, and the whole top is routed again in detail and repaired on the
 routed wires. Its build on the tenth pass's base (flow of commit 35d8e7d)
 changes 1,692 of the top's 38,372 cells (4.4%). Its sign-off runs
-(`build/signoff_eco5`, every check of a whole run but the bench, coverage and
-mutants) pass the frozen-design check, setup and hold in both
+(`build/signoff_eco5`: the frozen-design, placement, routing, timing, electrical,
+IR, clock, LVS, equivalence, gate-level simulation, power, grid, rebuilt and
+DRC checks) pass the frozen-design check, setup and hold in both
 modes at every corner at its own budgets (+19.8 ps at SS, +3.3 ps at FF),
 routing and the IR drop (1.28% on VDD, 1.29% on VSS), and misses the slew
 limit on 7 pins, all on one drive buffer's net (worst 0.357 ns against
