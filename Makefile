@@ -18,4 +18,5 @@ signoff: final-normalizer views-normalizer final-merge views-merge final-aggrega
 		signoff run signoff/$$level.toml --record --out build/signoff/$$level || failed=1; \
 	done; \
 	$(MAKE) own-checks || failed=1; \
+	$(MAKE) own-checks-eco || failed=1; \
 	exit $$failed

@@ -18,10 +18,12 @@ MERGE_LIB_SS      ?= $(MERGE_VIEWS)/merge_SS.lib
 MERGE_LIB_FF      ?= $(MERGE_VIEWS)/merge_FF.lib
 AGGREGATOR_VIEWS  := $(NORMALIZER_LEF) $(NORMALIZER_LIB_SS) $(NORMALIZER_LIB_FF) $(MERGE_LEF) $(MERGE_LIB_SS) $(MERGE_LIB_FF)
 
-# The top is placed against the partitions' early views, from their global routes, while they are routed in
-# detail. Its clock tree and every stage after it read the routed views.
-NORMALIZER_EARLY_VIEWS ?= build/normalizer/views_early
-MERGE_EARLY_VIEWS      ?= build/merge/views_early
+# The top is placed against the partitions' routed views, as its recorded builds were. To start it while the
+# partitions are routed in detail, name their early views from the global route instead
+# (NORMALIZER_EARLY_VIEWS=build/normalizer/views_early MERGE_EARLY_VIEWS=build/merge/views_early); its clock
+# tree and every stage after it read the routed views either way.
+NORMALIZER_EARLY_VIEWS ?= $(NORMALIZER_VIEWS)
+MERGE_EARLY_VIEWS      ?= $(MERGE_VIEWS)
 AGGREGATOR_EARLY_VIEWS := $(NORMALIZER_EARLY_VIEWS)/normalizer.lef $(NORMALIZER_EARLY_VIEWS)/normalizer_SS.lib \
 	$(NORMALIZER_EARLY_VIEWS)/normalizer_FF.lib $(MERGE_EARLY_VIEWS)/merge.lef $(MERGE_EARLY_VIEWS)/merge_SS.lib \
 	$(MERGE_EARLY_VIEWS)/merge_FF.lib

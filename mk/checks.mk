@@ -14,7 +14,7 @@ OWN_ROUTED_normalizer ?= build/normalizer/5_2_route.odb
 OWN_ROUTED_merge ?= build/merge/5_2_route.odb
 OWN_ROUTED_aggregator ?= build/aggregator/5_2_route.odb
 
-.PHONY: scan-flush slvt-share flat-timing clock-skew floorplan-routed own-cases own-checks
+.PHONY: scan-flush slvt-share flat-timing clock-skew floorplan-routed own-cases own-checks own-checks-eco
 
 # Scan flush: the top needs both partitions' netlists, so LEVEL=aggregator runs all three
 LEVEL ?= aggregator
@@ -38,7 +38,7 @@ flat-timing:
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in SS FF; do \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OWN_STA) scripts/flat_timing.tcl \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(OWN_BUILD) $(OWN_STA) scripts/flat_timing.tcl \
 				2>&1 | tee $(OWN_BUILD)/flat_$${mode}_$$corner.log; \
 			[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 		done; \
@@ -93,3 +93,16 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# The ECO revision's checks: its final top over the same partitions, against its own constraints. Its outline
+# and channels are the base's.
+OWN_ECO_ENV := FLAT_REVISION=eco FLAT_AGGREGATOR_V=build/aggregator_eco/6_final.v FLAT_AGGREGATOR_SPEF=build/aggregator_eco/6_final.spef \
+	OWN_DB_aggregator=build/aggregator_eco/6_final.odb
+own-checks-eco:
+	@failed=""; \
+	for target in scan-flush slvt-share flat-timing clock-skew; do \
+		echo "own-checks-eco: $$target"; \
+		env $(OWN_ECO_ENV) $(MAKE) --no-print-directory $$target OWN_BUILD=build/own_checks_eco || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks-eco: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks-eco: PASS"

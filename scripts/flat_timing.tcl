@@ -31,8 +31,10 @@ foreach delay {max min} {
         judge "boundary of $copy" $delay [get_pins $copy/*]
     }
 }
-report_checks -path_delay max -group_path_count 5 -digits 1 > build/own_checks/flat${revision}_${mode}_${corner}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > build/own_checks/flat${revision}_${mode}_${corner}_hold.rpt
+set reports [expr {[info exists ::env(FLAT_REPORTS)] ? $::env(FLAT_REPORTS) : "build/own_checks"}]
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/flat${revision}_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/flat${revision}_${mode}_${corner}_hold.rpt
 
 # Report unconstrained endpoints, which hide boundary paths. In shift mode the case analysis on scan_en
 # leaves every scan flop's D pin untimed, and the clock gates' SE pins, which scan_en holds at 1, are left

@@ -48,13 +48,100 @@ foreach net [$block getNets] {
 repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 puts "eco: after repair of the design rules, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
+# Move each load that its routed wire still leaves over the slew limit to the nearest branch of its own
+# buffer tree, where one is driven near it. repair_design estimates wires from the pins, so it misses the
+# routes that the change pushed round the moved sync wires (a scan enable branch of the middle channel
+# reached three counter flops in the south channel by way of a crossing 36 um west of them). Every branch
+# of a buffer tree carries the same signal. Only loads that are not buffers move, so no loop can form.
+set branch_reach 20.0
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+proc tree_root {net} {
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        set driver [net_driver $net]
+    }
+    return $net
+}
+proc tree_nets {root} {
+    set found {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![is_buffer [$iterm getInst]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set rebalanced {}
+foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[catch {get_pins $name} pin] || ![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    lassign [$iterm getAvgXY] found x y
+    set best NULL
+    set best_distance [ord::microns_to_dbu $branch_reach]
+    foreach branch [tree_nets [tree_root $net]] {
+        set driver [net_driver $branch]
+        if {$branch eq $net || $driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found branch_x branch_y
+        set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $branch
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        puts "eco: $name has no branch of its tree within $branch_reach um"
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set rebalanced [$net getName] 1
+    dict set rebalanced [$best getName] 1
+    puts [format "eco: %s moved from %s to %s, driven %.1f um away" $name [$net getName] [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+puts "eco: [dict size $rebalanced] nets rebalanced, [sta::max_slew_violation_count] slew violations"
+
 # Repair setup by sizing alone, then hold with chains of RVT buffers in front of each endpoint under the
 # target at either corner, where setup allows
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-# Paths from one partition to another take more target, by as much as the views read hold better than flat
-# timing does there (the base's route repair gives the figures).
+# Paths that start in a partition take more target, by as much as the views read hold better than flat
+# timing does there. Between two partitions that is 27 ps (the base's route repair gives the figures). From a
+# partition to the top's registers the views read 11 to 18 ps better (the merge's root to the output stage,
+# and the normalizers' events to the counters, on the ECO build over the tenth pass's base), and the moved
+# flops' load on the output stage's clock leaves makes those paths the ECO's tightest.
 set target 3.0
 set view_margin 27.0
+set launch_margin 18.0
 set step 8.0
 set setup_floor 40.0
 proc in_partition {pin} {
@@ -72,8 +159,8 @@ foreach corner {SS FF} {
         set name [get_full_name $pin]
         set slack [get_property $path slack]
         set wanted $target
-        if {[in_partition $pin] && [in_partition [get_property $path startpoint]]} {
-            set wanted [expr {$target + $view_margin}]
+        if {[in_partition [get_property $path startpoint]]} {
+            set wanted [expr {$target + ([in_partition $pin] ? $view_margin : $launch_margin)}]
         }
         if {$slack >= $wanted} continue
         if {![dict exists $holds $name] || $slack < [lindex [dict get $holds $name] 0]} {
@@ -84,7 +171,7 @@ foreach corner {SS FF} {
 set endpoints [lmap {name entry} $holds {list $name {*}$entry [get_property [get_pins $name] slack_max]}]
 puts "eco: [llength $endpoints] endpoints under their hold targets"
 set added {}
-set touched {}
+set touched $rebalanced
 foreach entry $endpoints {
     lassign $entry name hold wanted setup
     set count [expr {int(ceil(($wanted - $hold) / $step))}]
@@ -139,7 +226,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Clear the wires of the nets that reach a changed cell or lost a load to a buffer, of the cells whose pins
+# Clear the wires of the nets that reach a changed cell or lost or gained a load, of the cells whose pins
 # an earlier attempt could not reach, and of the nets around those cells and the changed ones, and route
 # them among the kept ones
 foreach inst $changed {
