@@ -442,3 +442,105 @@ Next steps for the ECO: give the drive stage a second buffer, at the far
 loads, for nets that one buffer cannot carry; extend the repair's extra hold
 target to paths that start at a partition's output; then the whole sign-off
 of the revision.
+
+Second build on the tenth pass's base
+-------------------------------------
+
+Two changes to the repair stage (``flow/aggregator/eco_repair.tcl``, commit
+5e1d884) answer the two misses above. The change, the route and the route's
+extraction are the same as in the first build, so ``make
+final-aggregator-eco`` (8 threads) ran again from the repair stage.
+
+The slew misses came from the routed wire, not from the driver. After the
+repair of the design rules, three loads of ``net802`` (a scan enable branch
+driven by a BUFx16f in the middle channel) were still over the limit: three
+counter flops in the south channel, which the route reached over the merge
+36 um west of them. The drive stage's BUFx12f beside a BUFx16f could not
+help. Every branch of a buffer tree carries the same signal, so the repair
+now moves such a load to the nearest branch of its own tree whose driver is
+within 20 um of it. Only loads that are not buffers move, so no loop can
+form::
+
+    eco: after repair of the design rules, 3 slew and 0 capacitance violations
+    eco: u_event_counters.g_single[27].count[13]$_SDFFE_PP0P_/SE moved from net802 to net786, driven 4.2 um away
+    eco: u_event_counters.g_single[27].count[15]$_SDFFE_PP0P_/SE moved from net802 to net786, driven 4.5 um away
+    eco: u_event_counters.g_single[27].count[14]$_SDFFE_PP0P_/SE moved from net802 to net786, driven 4.2 um away
+    eco: 2 nets rebalanced, 0 slew violations
+
+For the flat hold misses, every endpoint with a hold slack under 40 ps at FF
+was read twice on the first build, once through the partitions' views (as
+the repair and sign-off read them) and once flat. On the 128 paths that start
+in a partition and end at the top's registers, the views read hold 11.3 to
+17.7 ps better than flat timing (the merge's root to the output stage, 117
+paths, 11.3 to 14.1 ps; the normalizers' event pulses to the counters, 11
+paths, 13.3 to 17.7 ps). The repair's extra target had covered only paths
+between two partitions (27 ps). Paths that start in a partition and end at
+the top now take 18 ps more target. The moved sync flops load the output
+stage's clock leaves, so its registers are clocked later than in the base,
+which makes these paths the tightest in the ECO::
+
+    eco: 87 endpoints under their hold targets
+    eco: 107 hold buffers added
+    eco: 110 cells added or resized
+    route: attempt 1 stopped at u_snapshot_capture.snapshot_status\[111\]$_DFFE_PP_/SE, which has no access point; it is cleared in the next
+    route: 5832 nets to route among the kept wires
+    route: detailed route done in 33.6 minutes, 0 violations
+
+The first attempt stopped on the same scan enable pin as in the first build.
+The drive stage then found no net over the limits and changed nothing. The
+final timing of the flow (``build/aggregator_eco/reports/final_*.txt``) is
++25.5 ps of setup at SS and +2.5 ps of hold at FF in func (+4.0 ps in
+shift), with no pin over the slew or capacitance limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First build (``build/signoff_eco5``)
+     - Second build (``build/signoff_eco6``)
+   * - Cells added, moved, removed
+     - 726, 962, 4 (1,692, 4.4%)
+     - 828, 962, 4 (1,794 of 38,474, 4.7%)
+   * - Frozen design
+     - pass
+     - pass (0 changes to logic, clock tree and outline)
+   * - Setup at SS / hold at FF, both modes
+     - +19.8 ps / +3.3 ps
+     - +25.5 ps / +2.5 ps
+   * - Pins over the slew limit, every corner
+     - 7 at SS (worst 0.357 ns)
+     - 0 (worst 0.300 ns at SS)
+   * - Flat hold at FF, func / shift
+     - -6.2 ps / -6.2 ps
+     - +2.5 ps / +2.5 ps
+   * - Flat setup at SS, func
+     - +19.7 ps
+     - +16.5 ps
+   * - Clock insertion / skew across partitions, flat at SS
+     - 563.1 ps / 78.7 ps
+     - 564.1 ps / 79.5 ps
+   * - Clock-pin slew at TT
+     - 34.2 ps
+     - 35.0 ps
+
+The own checks of the revision (``make own-checks-eco``, a new target that
+runs the scan flush, the SLVT share, flat timing and clock skew on the ECO's
+final database against its own constraints) pass: all 22 chains flush, the
+SLVT share is 3.29% in the top and 19.87% flat, and flat timing passes at SS
+and FF in both modes.
+
+The whole sign-off run of this build (``build/signoff/aggregator_eco``, 7
+jobs, 53 minutes) was made after the partitions' entries in the shared
+configuration were given their GDS (``runs/aggregator_route.rst``, "Whole
+sign-off runs of the tenth pass"). It passes 29 checks, the frozen-design
+check, slack, electrical, LVS and DRC in the deck's 250 windows among them,
+and leaves two open::
+
+    OPEN  ir           0 of 2 items passed, 914 s
+            fail drop/VDD: 7.9065 % (at most 1.5), 49.8 mV at u_normalizer_2 (320.976, 140.757)
+    OPEN  levels       1 of 2 items passed, 0 s
+            fail normalizer: build/signoff/normalizer/report.json says OPEN [open: listed at the block's level]
+    SIGNOFF OPEN aggregator_eco (not signed off): 29 passed; open: ir, levels; not applicable: antenna, faults, record
+
+The drop is the base's, since the ECO keeps the base's grid and the
+partitions draw the same power. Both rows stand in ``signoff/pending``.

@@ -270,3 +270,29 @@ at SS, where sign-off reads +25.9 ps. Flat timing reads it 20.5 ps worse
 (13 ps on the ninth pass), which the drive stage's 20 ps setup margin only
 just covers. The worst flat hold is +1.1 ps at FF in both modes, on a path
 at the boundary of ``u_normalizer_3``.
+
+ECO revision, second build on the tenth pass
+--------------------------------------------
+
+``make own-checks-eco`` now runs the scan flush, the SLVT share, flat timing
+and clock skew on the ECO's final database and netlist, against the ECO's own
+constraints, and writes under ``build/own_checks_eco``. Flat timing takes its
+report folder from the make target, so the two revisions' reports no longer
+share one. The routed outline is the base's and is not checked again. The
+bad-input cases were not run again.
+
+==============  ====================================================================
+Check           Result
+==============  ====================================================================
+Scan flush      ``scan: PASS, 22 chains flushed`` (and 4 for each partition)
+SLVT share      ``slvt: flat, 326801 cells, 64934 SLVT, 19.87%``, PASS
+Clock skew      insertion 564.1 ps, skew 79.5 ps at SS, PASS
+Flat timing     PASS at SS and FF in both modes: func setup +16.5 ps at SS, hold +2.5 ps at FF
+==============  ====================================================================
+
+On the first build over the tenth pass, flat hold at FF had failed by 6.2 ps
+on the merge's root-to-output-stage paths. The repair now gives paths from a
+partition to the top's registers 18 ps more hold target, from a comparison of
+the views with flat timing on every such endpoint (``runs/aggregator_eco.rst``).
+The worst flat hold is now +2.5 ps at FF in both modes, and the boundaries of
+``u_merge`` and ``u_normalizer_0`` read +3.8 ps.

@@ -120,3 +120,8 @@ aggregator ECO,route repair (on the tenth pass; second attempt after DRT-1231; 8
 aggregator ECO,drive repair and final (on the tenth pass; 8 threads; final func; 7 pins over the slew limit),19.8,0.0,3.3,,0,105656,38372,35d8e7d,aggregator_eco.rst
 aggregator ECO,sign-off first part (on the tenth pass; build/signoff_eco5; electrical fails on 7 pins),19.8,0.0,3.3,,0,,38372,35d8e7d,aggregator_eco.rst
 aggregator ECO,sign-off rest and DRC (on the tenth pass; build/signoff_eco5; DRC in 250 windows),19.8,0.0,3.3,,0,,38372,35d8e7d,aggregator_eco.rst
+aggregator ECO,route repair (second build on the tenth pass; loads moved to near branches; 18 ps hold target from partitions; second attempt after DRT-1231; 8 threads),25.7,,2.9,,0,,,5e1d884,aggregator_eco.rst
+aggregator ECO,drive repair and final (second build on the tenth pass; 8 threads; final func; no pin over the limits),25.5,0.0,2.5,,0,105663,38474,5e1d884,aggregator_eco.rst
+aggregator,whole sign-off (tenth pass; partitions listed without their GDS; build/signoff/aggregator; SIGNOFF PASS not valid),25.9,0.0,1.7,,0,,37650,35d8e7d,aggregator_route.rst
+aggregator,whole sign-off (tenth pass; partitions with their GDS; build/signoff/aggregator; SIGNOFF OPEN on IR 7.91% and levels),25.9,0.0,1.7,,0,,37650,35d8e7d,aggregator_route.rst
+aggregator ECO,whole sign-off (second build on the tenth pass; build/signoff/aggregator_eco; SIGNOFF OPEN on IR 7.91% and levels),25.5,0.0,2.5,,0,,38474,5e1d884,aggregator_eco.rst

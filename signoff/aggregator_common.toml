@@ -3,15 +3,18 @@
 design = "design.json"
 patience = 3
 
-# Partitions, as the views written from their routed databases
+# Partitions, as the views written from their routed databases, with the layouts that their own sign-off
+# runs passed
 [[macro]]
 name = "normalizer"
 lef = "build/normalizer/views/normalizer.lef"
+gds = "build/normalizer/6_final.gds"
 lib = { SS = "build/normalizer/views/normalizer_SS.lib", TT = "build/normalizer/views/normalizer_TT.lib", FF = "build/normalizer/views/normalizer_FF.lib" }
 
 [[macro]]
 name = "merge"
 lef = "build/merge/views/merge.lef"
+gds = "build/merge/6_final.gds"
 lib = { SS = "build/merge/views/merge_SS.lib", TT = "build/merge/views/merge_TT.lib", FF = "build/merge/views/merge_FF.lib" }
 
 # The normalizers' register files, typical view only
