@@ -14,7 +14,7 @@ OWN_ROUTED_normalizer ?= build/normalizer/5_2_route.odb
 OWN_ROUTED_merge ?= build/merge/5_2_route.odb
 OWN_ROUTED_aggregator ?= build/aggregator/5_2_route.odb
 
-.PHONY: scan-flush slvt-share flat-timing clock-skew floorplan-routed own-cases own-checks own-checks-eco
+.PHONY: scan-flush slvt-share flat-timing clock-skew floorplan-routed ir-spread own-cases own-checks own-checks-eco
 
 # Scan flush: the top needs both partitions' netlists, so LEVEL=aggregator runs all three
 LEVEL ?= aggregator
@@ -50,6 +50,14 @@ clock-skew:
 	@mkdir -p $(OWN_BUILD)
 	FLAT_CORNER=SS $(OWN_STA) scripts/clock_skew.tcl
 
+# The top's static drop with each partition's current spread along its supply straps, where the sign-off
+# analysis feeds it into the middle of each strap. It reads the power of each level's own sign-off run.
+OWN_IR_DB ?= build/aggregator/6_final.odb
+OWN_IR_TOP_REPORT ?= build/signoff/aggregator/report.json
+ir-spread:
+	@mkdir -p $(OWN_BUILD)
+	IR_DB=$(OWN_IR_DB) IR_TOP_REPORT=$(OWN_IR_TOP_REPORT) IR_OUT=$(OWN_BUILD)/ir $(OWN_OPENROAD) scripts/ir_spread.tcl
+
 # Utilization and channels on the routed design
 floorplan-routed:
 	@failed=0; \
@@ -82,12 +90,13 @@ own-cases:
 		SLVT_AGGREGATOR=$(OWN_DB_aggregator) $(OWN_OPENROAD) scripts/slvt_share.tcl; \
 	expect_fail flat-timing env $(OWN_CLOCK_ONLY) FLAT_MODE=func FLAT_CORNER=SS $(OWN_STA) scripts/flat_timing.tcl; \
 	expect_fail clock-skew env $(OWN_CLOCK_ONLY) FLAT_CORNER=SS $(OWN_STA) scripts/clock_skew.tcl; \
+	expect_fail ir-spread env IR_REPORTS=tests/cases IR_OUT=$(OWN_CASES)/ir $(OWN_OPENROAD) scripts/ir_spread.tcl; \
 	exit $$failed
 
 # Every own check and its bad inputs; the run goes on past a failure and fails at the end
 own-checks:
 	@failed=""; \
-	for target in scan-flush slvt-share flat-timing clock-skew floorplan-routed own-cases; do \
+	for target in scan-flush slvt-share flat-timing clock-skew floorplan-routed ir-spread own-cases; do \
 		echo "own-checks: $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
@@ -97,10 +106,11 @@ own-checks:
 # The ECO revision's checks: its final top over the same partitions, against its own constraints. Its outline
 # and channels are the base's.
 OWN_ECO_ENV := FLAT_REVISION=eco FLAT_AGGREGATOR_V=build/aggregator_eco/6_final.v FLAT_AGGREGATOR_SPEF=build/aggregator_eco/6_final.spef \
-	OWN_DB_aggregator=build/aggregator_eco/6_final.odb
+	OWN_DB_aggregator=build/aggregator_eco/6_final.odb OWN_IR_DB=build/aggregator_eco/6_final.odb \
+	OWN_IR_TOP_REPORT=build/signoff/aggregator_eco/report.json
 own-checks-eco:
 	@failed=""; \
-	for target in scan-flush slvt-share flat-timing clock-skew; do \
+	for target in scan-flush slvt-share flat-timing clock-skew ir-spread; do \
 		echo "own-checks-eco: $$target"; \
 		env $(OWN_ECO_ENV) $(MAKE) --no-print-directory $$target OWN_BUILD=build/own_checks_eco || failed="$$failed $$target"; \
 	done; \

@@ -296,3 +296,28 @@ partition to the top's registers 18 ps more hold target, from a comparison of
 the views with flat timing on every such endpoint (``runs/aggregator_eco.rst``).
 The worst flat hold is now +2.5 ps at FF in both modes, and the boundaries of
 ``u_merge`` and ``u_normalizer_0`` read +3.8 ps.
+
+Top-level drop with the partitions' current spread
+--------------------------------------------------
+
+``make ir-spread`` (``scripts/ir_spread.tcl``) stands in for the sign-off
+drop analysis at the top, which feeds each partition's current into the
+middle of each of its supply straps (``runs/aggregator_route.rst``, "Whole
+sign-off runs of the tenth pass"). It reads the power of each level's own
+whole sign-off run from ``build/signoff``, splits the partitions' straps at
+the M7 strap pitch, feeds each rail at the bump points of the sign-off
+configuration and judges the worst node against the top's share in
+``signoff/aggregator.limits.toml``. ``make own-checks-eco`` runs it on the
+ECO revision. It fails, as ``signoff/pending`` lists under ``ir-spread``:
+
+==============================  =================  =================
+Run                             VDD                VSS
+==============================  =================  =================
+Base, runs' power               2.70%, FAIL        2.16%, FAIL
+ECO, runs' power                2.69%, FAIL        2.16%, FAIL
+Base, 1.2 mW a register file    1.28%, pass        0.94%, pass
+==============================  =================  =================
+
+Its bad input, a folder without the levels' sign-off reports, fails as it
+should (``ir: FAIL: no file tests/cases/normalizer/report.json``), run by
+hand. ``make own-cases`` now holds that case, and was not run again.

@@ -26,14 +26,16 @@ commit f0e3a4a** (`runs/rtl_freeze_review.rst`), with the die at 512.352 x
 The open item is the static IR drop. The normalizer's own drop is 0.98%
 against its 0.5% share, and sign-off adds the limits' 1.2 mW a register file
 to the kit view's own power, which reads as a misstatement of the
-specification's 1.2 mW. The top's drop, with each partition drawing the power
-of its own run (285.8 mW in all), is 7.91% on VDD against its 1.5% share, at
-the normalizers' supply pins. Part of that comes from the way the analysis
-feeds a partition's current into the middle of each of its supply straps,
-and how much was not measured (`runs/aggregator_route.rst`, "Whole sign-off
-runs of the tenth pass"). Earlier figures for the top (1.13% and 1.19%) came
-from a configuration that listed the partitions without their layouts, which
-left their current out.
+specification's 1.2 mW. At the top, with each partition drawing the power of
+its own run (285.8 mW in all), sign-off reads 7.91% on VDD against the top's
+1.5% share, but it feeds each partition's current into the middle of each of
+its supply straps. A check of the project's own (`make ir-spread`) stands in
+with that current spread along the straps: 2.70% on VDD and 2.16% on VSS at
+the runs' power, and 1.28% and 0.94% with the specification's 1.2 mW a
+register file (`runs/aggregator_route.rst`, "Whole sign-off runs of the tenth
+pass"). Earlier figures for the top (1.13% and 1.19%) came from a
+configuration that listed the partitions without their layouts, which left
+their current out.
 
 The top's tenth pass (flow of commit 35d8e7d) keeps the eighth pass's
 placement, tree and route and the ninth pass's route repair, which gives
@@ -62,8 +64,8 @@ the tenth pass's base (flow of commit 5e1d884) changes 1,794 of the top's
 passes every check but the IR drop and `levels`, among them the
 frozen-design check, setup and hold in both modes at every corner at its own
 budgets (+25.5 ps at SS, +2.5 ps at FF), slew (worst 0.300 ns against 0.32),
-routing, LVS and DRC in the deck's 250 windows. Its own checks pass,
-flat timing included.
+routing, LVS and DRC in the deck's 250 windows. All its own checks but
+the top-level drop (`ir-spread`) pass, flat timing included.
 
 Every open item stands in `signoff/pending`. Figures come from
 `runs/runs.csv`, `runs/signoff.csv` and the records beside them. The
@@ -93,7 +95,7 @@ and its whole run `build/signoff/aggregator_eco`.
 | Top channels | at most 12 um | 11.88 um on the routed top | `scripts/check_floorplan.tcl` |
 | Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (top: tenth pass, and the ECO's second build on it) | `make scan-flush`, `make own-checks-eco` |
 | Flat timing across the hierarchy | no negative slack, every boundary path | base passes at SS and FF in both modes: setup +5.4 ps at SS (the `sync_valid` port path), hold +1.1 ps at FF (tenth pass); ECO passes at SS and FF in both modes: setup +16.5 ps at SS, hold +2.5 ps at FF (second build on the tenth pass) | `make flat-timing`, `make own-checks-eco` |
-| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS (open); merge passes; top 7.91% VDD / 7.49% VSS against its 1.5% with the partitions' current counted (open, both revisions; the analysis feeds each partition's current into the middle of its straps) | `signoff` |
+| Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.95% VDD / 0.98% VSS (open); merge passes; top, with the partitions' current: sign-off 7.91% VDD / 7.49% VSS against its 1.5% (open, both revisions), own check with that current spread along the partitions' straps 2.70% / 2.16%, and 1.28% / 0.94% with the specification's 1.2 mW a register file | `signoff`, `make ir-spread` |
 | ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | second build on the tenth pass's base: 828 cells added, 962 moved, 4 removed (1,794 of 38,474, 4.7%), frozen-design check passes; open on the IR drop and `levels` alone | `runs/aggregator_eco.rst` |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
@@ -113,14 +115,16 @@ with their route repair, buffers at every partition port, the partitions'
 timing, utilization and clock checks, the merge's sign-off, every sign-off
 check of the normalizer but its IR drop, and in both revisions of the top
 every sign-off check but the IR drop and `levels` (whole runs on the tenth
-pass and on the ECO's second build on it) and every own check (clock
-insertion and skew across partitions, the SLVT share, the channels, the scan
-flush and flat timing at every corner in both modes).
+pass and on the ECO's second build on it) and every own check but the
+top-level drop (clock insertion and skew across partitions, the SLVT share,
+the channels, the scan flush and flat timing at every corner in both
+modes).
 
 Open: the static IR drop, in the normalizer (0.98% against 0.5%, with a
 register-file power that reads as misstated) and at the top (7.91% against
-1.5% with the partitions' current, in part from the way the analysis feeds
-that current into the partitions' straps), and with the normalizer the top's
+1.5% in sign-off, which feeds each partition's current into the middle of
+its straps; 2.70% in the own check that spreads it, and 1.28% with the
+specification's register-file power), and with the normalizer the top's
 `levels` check in both revisions. No run of `make signoff` from a clean
 checkout has been made: the figures come from builds that reached each stage
 over several sessions, each stage restarted only when its inputs changed.
@@ -135,8 +139,8 @@ over several sessions, each stage restarted only when its inputs changed.
 | `make model` | the two Murphi models (Debian's `rumur`, installed with `apt-get install rumur`) |
 | `make place-normalizer`, `make final-merge`, `make final-aggregator` | a level through placement, or through routing to its final reports |
 | `make final-aggregator-eco` | the ECO revision on the routed base, to its final reports, GDS and picture |
-| `make own-checks` | scan flush, SLVT share, flat timing, clock skew and routed floorplan checks |
-| `make own-checks-eco` | scan flush, SLVT share, flat timing and clock skew on the ECO revision, against its own constraints |
+| `make own-checks` | scan flush, SLVT share, flat timing, clock skew, routed floorplan and top-level drop checks |
+| `make own-checks-eco` | scan flush, SLVT share, flat timing, clock skew and top-level drop on the ECO revision, against its own constraints |
 | `make signoff` | every level to GDS, the ECO revision too, the `signoff` command at every level and on the ECO revision (recording its figures), then the own checks of both revisions |
 | `make doc-check` | parses every document |
 
