@@ -26,14 +26,15 @@ commit f0e3a4a** (`runs/rtl_freeze_review.rst`), with the die at 512.352 x
 The open item is the static IR drop. The normalizer's own drop is 0.98%
 against its 0.5% share, and sign-off adds the limits' 1.2 mW a register file
 to the kit view's own power, which reads as a misstatement of the
-specification's 1.2 mW. At the top, with each partition drawing the power of
+specification's 1.2 mW; a probe of the same analysis reads 0.18% with 1.2 mW
+a register file. At the top, with each partition drawing the power of
 its own run (285.8 mW in all), sign-off reads 7.91% on VDD against the top's
 1.5% share, but it feeds each partition's current into the middle of each of
 its supply straps. A check of the project's own (`make ir-spread`) stands in
 with that current spread along the straps: 2.70% on VDD and 2.16% on VSS at
 the runs' power, and 1.28% and 0.94% with the specification's 1.2 mW a
-register file (`runs/aggregator_route.rst`, "Whole sign-off runs of the tenth
-pass"). Earlier figures for the top (1.13% and 1.19%) came from a
+register file, which with the normalizer's 0.18% keeps the whole drop within
+2% (`runs/aggregator_route.rst`, "Whole sign-off runs of the tenth pass"). Earlier figures for the top (1.13% and 1.19%) came from a
 configuration that listed the partitions without their layouts, which left
 their current out.
 
