@@ -1,7 +1,10 @@
 # Aggregator top
 
 AGGREGATOR_BUILD   := build/aggregator
-AGGREGATOR_THREADS := 4
+
+# The router's result depends on its thread count, so the back end runs at the count of the recorded builds'
+# last stages.
+AGGREGATOR_THREADS := 8
 
 # Synthesis runs at a fixed thread count, which its stamp records, so that a back-end run at another count
 # does not synthesize again
