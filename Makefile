@@ -10,12 +10,26 @@ help:
 include $(sort $(wildcard mk/*.mk))
 
 # Rebuild every level to GDS, the top's ECO revision too, then run the sign-off command at every level and
-# the own checks. A level that fails does not stop the others; the target fails at the end if any did.
-.PHONY: signoff
-signoff: final-normalizer views-normalizer final-merge views-merge final-aggregator final-aggregator-eco
+# the own checks. Each level's run starts once its layout is built, and the top's once both partitions' runs
+# have given their power and verdicts. A level whose run fails does not stop the others: its exit status is
+# kept, and the target fails at the end if any failed.
+SIGNOFF_LEVELS := normalizer merge aggregator aggregator_eco
+
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff-normalizer: final-normalizer views-normalizer
+signoff-merge: final-merge views-merge
+signoff-aggregator: final-aggregator signoff-normalizer signoff-merge
+signoff-aggregator_eco: final-aggregator-eco signoff-normalizer signoff-merge
+$(addprefix signoff-,$(SIGNOFF_LEVELS)):
+	@mkdir -p build/signoff
+	signoff run signoff/$(@:signoff-%=%).toml --record --out build/signoff/$(@:signoff-%=%); \
+		echo $$? > build/signoff/$(@:signoff-%=%).status
+
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	@failed=0; \
-	for level in normalizer merge aggregator aggregator_eco; do \
-		signoff run signoff/$$level.toml --record --out build/signoff/$$level || failed=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+		status=$$(cat build/signoff/$$level.status); \
+		if [ "$$status" != 0 ]; then echo "signoff: $$level exited $$status"; failed=1; fi; \
 	done; \
 	$(MAKE) own-checks || failed=1; \
 	$(MAKE) own-checks-eco || failed=1; \

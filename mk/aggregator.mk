@@ -149,13 +149,12 @@ AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/aggregator/route_clocks.t
 	$(wildcard $(NORMALIZER_VIEWS)/normalizer_latency.txt $(MERGE_VIEWS)/merge_latency.txt)
 AGGREGATOR_LATENCY_ENV := $(if $(NORMALIZER_LATENCY),NORMALIZER_LATENCY=$(NORMALIZER_LATENCY)) \
 	$(if $(MERGE_LATENCY),MERGE_LATENCY=$(MERGE_LATENCY))
-AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=5_3_fill FINAL_FROM=5_6_strap
+AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=5_3_fill FINAL_FROM=5_5_drive
 
 # One back-end stage: name, script, stamp of the stage before, file it reads, file it writes, any script
 # that it sources beyond the shared ones, and any setting of its own. After fill, the routed wires are
 # extracted in a session of their own and the repair reads them. The repaired route is extracted again,
-# and the drive repair buffers the nets that it leaves over the slew and capacitance limits. The last
-# stage adds the south channel's VDD strap on M8, which no signal uses.
+# and the drive repair buffers the nets that it leaves over the slew and capacitance limits.
 define aggregator_backend_stage
 $(AGGREGATOR_BUILD)/$(1).stamp: $(AGGREGATOR_BUILD)/$(3).stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
 	$$(call aggregator_stamp,$(2) $(6) $(AGGREGATOR_BACKEND) $(AGGREGATOR_BUILD)/$(3).stamp,$(AGGREGATOR_LATENCY_ENV))
@@ -199,8 +198,7 @@ $(AGGREGATOR_BUILD)/5_5_drive.odb: $(AGGREGATOR_BUILD)/route_drive.stamp $(AGGRE
 	@mkdir -p $(AGGREGATOR_BUILD)/logs $(AGGREGATOR_BUILD)/reports
 	$(call route_attempts,$(AGGREGATOR_LATENCY_ENV) $(AGGREGATOR_SHARED_ENV) openroad -no_init -no_splash -exit \
 		-threads $(AGGREGATOR_THREADS) flow/aggregator/route_drive.tcl,$(AGGREGATOR_BUILD)/logs/route_drive.log,$(AGGREGATOR_BUILD)/reports/route_drive_unreached.txt)
-$(eval $(call aggregator_backend_stage,south_strap,flow/aggregator/south_strap.tcl,route_drive,5_5_drive.odb,5_6_strap.odb))
-$(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,south_strap,5_6_strap.odb,6_final.odb))
+$(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,route_drive,5_5_drive.odb,6_final.odb))
 
 $(AGGREGATOR_BUILD)/6_final.def $(AGGREGATOR_BUILD)/6_final.v $(AGGREGATOR_BUILD)/6_final.spef: $(AGGREGATOR_BUILD)/6_final.odb
 

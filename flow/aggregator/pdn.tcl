@@ -46,8 +46,18 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.66
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 23.66
+
+# Lay a VSS and a VDD strap on M8 and M9 every 10 um, VSS centred 4.2 um and VDD 9.2 um from the die's origin,
+# so that each rail's bumps (VSS at 24.2 + 50i um, VDD at 49.2 + 50i um) sit where its straps cross. Only the
+# supplies use these layers. With one pair every 50 um, 1.6 um wide, the top dropped 2.6% between the bumps
+# and the partitions' pins at the runs' power. The deck allows straps up to 2 um wide.
+set mesh_width 1.8
+set mesh_pitch 10.0
+set core_y [microns [[[ord::get_db_block] getCoreArea] yMin]]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {4.2 - $core_y}]
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset [expr {4.2 - $core_x}]
 
 # Vias between the rails and the straps
 # The cut pitches keep the V2 to V8 arrays at the spacing that the rule deck wants, which pdngen's defaults break.
