@@ -1,0 +1,110 @@
+Power grid: register-file straps and the top's mesh
+====================================================
+
+The whole sign-off runs of the tenth pass left the static drop open at two
+levels (``runs/aggregator_route.rst``, "Whole sign-off runs of the tenth
+pass"). The normalizer dropped 0.95% on VDD and 0.98% on VSS against its 0.5%
+share, and the top, with the partitions' current spread along their straps
+(``make ir-spread``), 2.70% and 2.16% against 1.5%. Both figures are at the
+power of the runs, in which each register file draws the kit view's own power
+plus the limits' 1.2 mW (6.4 mW). This record gives the cause of each drop,
+the probes that chose the fix, and the grids of commit 2cdf7c1.
+
+Normalizer
+----------
+
+The worst node was a register file in each of the two eastern columns::
+
+    leaf\[3\].u_skew_fifo/u_sram_high/u_macro,VDD,M1,114.0700,54.3840,0.624038
+
+The analysis draws a register file's current from its 44 M4 supply bars,
+which run across its width. The core grid's M5 straps, 0.12 um wide every
+5.184 um, crossed each register file once or twice. Its current therefore ran
+along up to 4 um of bar and then up to 2.7 um of narrow M5 to the nearest M6
+strap (``build/signoff/normalizer/ir/VDD.current.csv``: 0.35 mA a bar into one
+M5 strap, 1.59 mA through one M5 to M6 cut). The logic cells around it
+dropped no more than 1.7 mV.
+
+M5 over the register files is nearly free. The routed normalizer has 742 um
+of signal wire on M5 over its eight register files, 1.6% of the track length
+there (read from ``build/normalizer/6_final.def``). A macro grid of its own
+can therefore place several strap pairs on each register file at no routing
+cost.
+
+The probe read the final database, removed the grid, rebuilt it with
+pdngen, and ran the same static analysis as the sign-off command: its sheet
+and cut resistances, sources on the M6 pins, 0.63 V, 6.4 mW a register file
+and the run's remaining 16.2 mW spread over the logic cells by area. Its
+script was a scratch file and is not kept. With the grid as built it
+reproduced the sign-off figures exactly.
+
+======================================================  ===========  ===========
+Macro grid on M5 (width, pitch)                         VDD          VSS
+======================================================  ===========  ===========
+none, as built (sign-off run)                           0.95%        0.98%
+none, rebuilt by the probe                              0.95%        0.98%
+0.12 um, 2.592 um                                       0.45%        0.39%
+0.216 um, 2.592 um                                      0.26%        0.25%
+0.312 um, 2.16 um (chosen)                              0.23%        0.21%
+0.504 um, 2.16 um                                       0.20%        0.18%
+======================================================  ===========  ===========
+
+The chosen grid puts four VDD and VSS pairs on each register file, joined to
+its M4 bars and to the M6 straps (``flow/common/pdn.tcl``). It meets the
+share at the power that the sign-off command gives the register files, so the
+normalizer's drop no longer rests on how the limits state that power.
+
+Top
+---
+
+The top's drop lies between the bumps and the partitions' M6 pins. The probe
+repeated ``make ir-spread`` with the resistance of chosen layers set near
+zero, on the tenth pass's final database:
+
+==========================================  ===========  ===========
+Layers taken as ideal                       VDD          VSS
+==========================================  ===========  ===========
+none (the own check)                        2.70%        2.16%
+V7, M8, V8, M9                              0.73%        0.70%
+M7 as well                                  0.28%        0.19%
+==========================================  ===========  ===========
+
+So three quarters of the drop was in the M8 and M9 straps, one 1.6 um pair
+every 50 um, along which each bump's current spreads. M8 and M9 carry no
+signal. The second probe ran the top's power grid stage on its tapcell
+database with other meshes on M8 and M9, then the own check on the result,
+with the partitions' runs' power and none for the top's own cells, which
+were not placed yet (7.3 mW of 285.8).
+
+==================================================  ===========  ===========
+M8 and M9 straps (width, pair pitch)                VDD          VSS
+==================================================  ===========  ===========
+1.6 um, 50 um (as built)                            2.63%        2.13%
+1.8 um, 10 um (chosen)                              1.02%        0.87%
+2.0 um, 10 um, off the bump sites by 1 um           0.80%        0.71%
+2.0 um, 7.14 um                                     0.63%        0.57%
+==================================================  ===========  ===========
+
+The chosen mesh keeps each rail's bump sites on crossings of its own straps
+and leaves the deck's 2 um limit on M8 and M9 width some room
+(``flow/aggregator/pdn.tcl``). It also covers the south channel, VSS at 4.2 um
+and VDD at 9.2 um from the die's edge, so the south strap stage of the ninth
+pass is retired.
+
+The sign-off command's own analysis, which feeds each partition's current
+into the middle of each strap, reads 7.89% and 7.46% on the old grid in the
+same probe (7.91% and 7.49% in the sign-off run), and 3.59% and 3.64% with
+the chosen mesh. With V6 and every layer above it taken as ideal it still
+reads 1.22% and 1.52%, all of it along the partitions' M6 straps to their
+middles, so no top grid can meet the share in that analysis. The
+``aggregator:ir`` row therefore stays a fault of the tool, with the own check
+standing in. The sign-off command was run again on the tenth pass on
+2026-12-28 (``build/signoff_irretry/aggregator``, ``--only ir``) and gave the
+same 7.91% and 7.49%.
+
+Not checked by the probes
+-------------------------
+
+The probes read the drop alone. Routing, timing and the rule deck on the new
+grids come from the rebuild of every level by ``make signoff`` on commit
+2cdf7c1, whose figures replace the probes' once it has run.

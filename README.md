@@ -15,6 +15,17 @@ the routed top `runs/aggregator_routed.png`, and the routed ECO revision
 
 ## Status
 
+Commit 2cdf7c1 changes two power grids (`runs/power_grid.rst`): four M5
+strap pairs over each register file in the normalizer, and a mesh of 1.8 um
+straps every 10 um on M8 and M9 at the top in place of the 1.6 um pairs
+every 50 um and the south channel's extra strap. Probes of the drop analysis
+on the routed databases read 0.23% for the normalizer (share 0.5%) and 1.02%
+for the top in the own check (share 1.5%) at the runs' power. Every level is
+being rebuilt on that commit by `make signoff` from a clean checkout. Until
+its runs are recorded, the figures below come from the tenth pass on the
+previous grids, and the normalizer's IR row is off the pending list on the
+strength of the probe.
+
 **No level but the merge is signed off.** Whole sign-off runs of every level
 on the current RTL give `SIGNOFF PASS merge` (27 checks passed), `SIGNOFF
 OPEN normalizer` (26 passed; open: IR drop), and `SIGNOFF OPEN aggregator`
