@@ -96,6 +96,13 @@ if {[sta::worst_slack -max -scene SS] >= 0 && ![llength $endpoints]} {
     exit
 }
 
+# The swaps went through the database, which leaves their nets' parasitics marked stale, and the resizer
+# then refuses to start (EST-0104). Estimate every net again and read the extracted wires over the estimates
+# once more, as at the start.
+estimate_parasitics -placement
+read_spef -corner SS $build/5_3_fill.spef
+read_spef -corner FF $build/5_3_fill.spef
+
 # The routes are changed incrementally from here
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
