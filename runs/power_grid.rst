@@ -8,7 +8,7 @@ share, and the top, with the partitions' current spread along their straps
 (``make ir-spread``), 2.70% and 2.16% against 1.5%. Both figures are at the
 power of the runs, in which each register file draws the kit view's own power
 plus the limits' 1.2 mW (6.4 mW). This record gives the cause of each drop,
-the probes that chose the fix, and the grids of commit 2cdf7c1.
+the probes that chose a fix for each, and what the rebuild with them gave.
 
 Normalizer
 ----------
@@ -49,10 +49,41 @@ none, rebuilt by the probe                              0.95%        0.98%
 0.504 um, 2.16 um                                       0.20%        0.18%
 ======================================================  ===========  ===========
 
-The chosen grid puts four VDD and VSS pairs on each register file, joined to
-its M4 bars and to the M6 straps (``flow/common/pdn.tcl``). It meets the
-share at the power that the sign-off command gives the register files, so the
-normalizer's drop no longer rests on how the limits state that power.
+The chosen grid put four VDD and VSS pairs on each register file, joined to
+its M4 bars and to the M6 straps, and went into commit 2cdf7c1.
+
+Rebuild with the register-file straps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean rebuild of commit 64050d8 (``make signoff``, normalizer on 8
+threads) routed the normalizer with no violation, and its whole sign-off run
+failed on two checks::
+
+    SIGNOFF FAIL normalizer (not signed off): 24 passed; failed: ir, clocks
+    drop/VDD fail 0.72349 % (at most 0.5), 4.56 mV at clock_macro_7 (108.378, 35.64)
+    slew/func/TT fail 71.491 ps (at most 60), u_servo/pending[1].master_time[54]$_DFF_P_/CLK; 8 of 8399 pins over
+
+The register files' own grid takes their area and halo from the core grid,
+so the core's M5 straps stop short of the pin channel west of each register
+file. The clock buffers that drive the register files' clock pins sit in that
+channel, 5 um from the next core strap, and draw their current along the
+0.018 um M1 and M2 rails. The drop at the register files themselves fell as
+the probe said.
+
+The clock leaf of ``u_servo/pending[1]`` (12 registers over 20 by 26 um,
+beside the register files of columns 1 and 2) was routed mostly on M2 and M3.
+At TT its driver's edge is 11.2 ps and its far register's 66.0 ps, after
+19.6 ps of wire. With M5 over the register files now largely taken by
+straps, the router had fewer tracks across them. The same leaf was the
+slowest before as well, at 55.4 ps.
+
+Both faults need another pass of the partition's grid and clock tree, so the
+register-file straps were taken back out (the grid of commit 4157226 again)
+and the normalizer rebuilt as before. Its drop stays open under
+``normalizer:ir`` at the limits' register-file power. A later grid for the
+register files must keep the core straps in their pin channels and leave M5
+tracks across them for the clock leaves, and its rebuild must be judged on
+the clock slew at TT as well as on the drop.
 
 Top
 ---
@@ -105,6 +136,6 @@ same 7.91% and 7.49%.
 Not checked by the probes
 -------------------------
 
-The probes read the drop alone. Routing, timing and the rule deck on the new
-grids come from the rebuild of every level by ``make signoff`` on commit
-2cdf7c1, whose figures replace the probes' once it has run.
+The probes read the drop alone. Routing, timing and the rule deck on the
+top's mesh come from the rebuild of every level by ``make signoff``, whose
+figures replace the probe's once it has run.

@@ -39,12 +39,6 @@ namespace eval geometry {
     variable macro_halo 0.54
     variable pin_channel 2.16
 
-    # M5 straps over each register file: four VDD and VSS pairs across its width, from its west edge
-    variable macro_strap_offset 0.5
-    variable macro_strap_pitch 2.16
-    variable macro_strap_width 0.312
-    variable macro_strap_spacing 0.192
-
     # Leaf pins: two tracks apart, from this far into each column
     variable leaf_start 0.5
     variable leaf_spacing 0.096

@@ -15,16 +15,16 @@ the routed top `runs/aggregator_routed.png`, and the routed ECO revision
 
 ## Status
 
-Commit 2cdf7c1 changes two power grids (`runs/power_grid.rst`): four M5
-strap pairs over each register file in the normalizer, and a mesh of 1.8 um
-straps every 10 um on M8 and M9 at the top in place of the 1.6 um pairs
-every 50 um and the south channel's extra strap. Probes of the drop analysis
-on the routed databases read 0.23% for the normalizer (share 0.5%) and 1.02%
-for the top in the own check (share 1.5%) at the runs' power. Every level is
-being rebuilt on that commit by `make signoff` from a clean checkout. Until
-its runs are recorded, the figures below come from the tenth pass on the
-previous grids, and the normalizer's IR row is off the pending list on the
-strength of the probe.
+Commit 2cdf7c1 puts a mesh of 1.8 um straps every 10 um on M8 and M9 at the
+top in place of the 1.6 um pairs every 50 um and the south channel's extra
+strap (`runs/power_grid.rst`); a probe of the own drop check reads 1.02%
+against the top's 1.5% at the runs' power, from 2.63%. The same commit put
+four M5 strap pairs over each of the normalizer's register files, which a
+probe read at 0.23% against 0.5%, but its rebuild failed the drop in the
+register files' pin channels and the clock slew at TT, and that grid was
+taken back out. Every level is being rebuilt by `make signoff` from a clean
+checkout. Until its runs are recorded, the figures below come from the tenth
+pass on the previous grids.
 
 **No level but the merge is signed off.** Whole sign-off runs of every level
 on the current RTL give `SIGNOFF PASS merge` (27 checks passed), `SIGNOFF
