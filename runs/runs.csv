@@ -125,3 +125,6 @@ aggregator ECO,drive repair and final (second build on the tenth pass; 8 threads
 aggregator,whole sign-off (tenth pass; partitions listed without their GDS; build/signoff/aggregator; SIGNOFF PASS not valid),25.9,0.0,1.7,,0,,37650,35d8e7d,aggregator_route.rst
 aggregator,whole sign-off (tenth pass; partitions with their GDS; build/signoff/aggregator; SIGNOFF OPEN on IR 7.91% and levels),25.9,0.0,1.7,,0,,37650,35d8e7d,aggregator_route.rst
 aggregator ECO,whole sign-off (second build on the tenth pass; build/signoff/aggregator_eco; SIGNOFF OPEN on IR 7.91% and levels),25.5,0.0,2.5,,0,,38474,5e1d884,aggregator_eco.rst
+merge,clean rebuild to sign-off (make signoff; SIGNOFF PASS; netlist DEF and views equal to the recorded build's),54.3,0.0,3.9,0,0,6838,41683,2cdf7c1,clean_rebuild.rst
+normalizer,clean rebuild (make signoff; register-file straps; stopped in route repair by EST-0104),,,,,,,,2cdf7c1,clean_rebuild.rst
+normalizer,clean rebuild to sign-off (register-file straps; route repair: 44 swaps and 1 hold buffer; SIGNOFF FAIL on IR 0.73% and clock slew 71.5 ps at TT),10.9,0.0,1.7,0,0,10867,61662,64050d8,power_grid.rst

@@ -1,0 +1,72 @@
+Clean rebuild by make signoff
+=============================
+
+Until this run every level had reached its recorded database over several
+sessions, each stage restarted only when its inputs changed, at thread counts
+that varied between passes. ``make signoff`` from a fresh clone is the one
+command that rebuilds everything from committed files, so it runs in a clone
+of its own, with ``build`` linked to an empty folder outside the checkout. The
+top's back end now runs at 8 threads by default (commit 4157226), the count of
+its recorded builds' last stages, and ``make signoff`` starts each level's
+sign-off run once that level is built (commit 2cdf7c1), so the partitions'
+runs overlap the top's build. It was started with ``make -j3 signoff``.
+
+Merge
+-----
+
+The merge went from synthesis to the end of its sign-off run in under 80
+minutes on 8 threads and gave ``SIGNOFF PASS merge`` (26 checks passed), with
+the recorded figures: setup +54.3 ps at SS, hold +3.9 ps at FF, no router violation. Its
+final netlist, DEF and SPEF, and its LEF and Liberty views of every corner,
+are byte for byte those of the recorded build (compared by SHA-256; the SPEF
+differs in its ``*DATE`` line alone, the GDS in its header's time stamp).
+The flow is therefore deterministic at a fixed thread count, and the
+recorded merge is what the committed files build.
+
+Normalizer: route repair stopped by EST-0104
+--------------------------------------------
+
+On commit 2cdf7c1, with four M5 strap pairs over each register file
+(``runs/power_grid.rst``), the normalizer's route repair left one endpoint
+under its 3 ps hold target after 44 threshold swaps, the first partition
+build to reach the buffer step, and stopped there::
+
+    eco: 44 launch cells swapped to RVT, 1 endpoints still under 3.0 ps, hold 2.8 ps at FF
+    eco: cells sized, setup 11.2 ps at SS, hold 13.1 ps at SS and 2.8 ps at FF
+    [ERROR EST-0104] inconsistent parasitics state
+
+The swaps change masters through the database, which marks the swapped
+cells' nets as having stale parasitics, and the resizer refuses to start on
+such a state. A repair of the design rules put in the same place stopped the
+same way. The stage now estimates every net again after the swaps and reads
+the extracted wires over the estimates once more (commit 64050d8). In a
+scratch copy it then added its one buffer and routed on; every earlier
+partition build had ended with swaps alone and never reached this step.
+
+Normalizer with the register-file straps
+----------------------------------------
+
+The resumed run routed the normalizer with no violation (43.8 minutes for the
+repair's full route), at +10.9 ps of setup at SS and +1.7 ps of hold at FF,
+61,662 cells and 52% utilization. Its sign-off run failed on the drop in the
+register files' pin channels and on clock slew at TT; ``runs/power_grid.rst``
+gives both causes. Commit 92e26ba took the register-file straps back out, and
+the normalizer is built again on the grid of the recorded build.
+
+The top
+-------
+
+The top's stages up to detailed routing ran on the normalizer with the
+register-file straps (floorplan to global route in 14 minutes), and the run
+was stopped when that normalizer was set aside. Its tree gave a clk_core
+insertion of 537.5 ps mean and 562.3 ps at most at SS, with 49.1 ps of spread
+over the top's registers. The power grid stage laid the new M8 and M9 mesh
+without a warning.
+
+Not yet run
+-----------
+
+At the time of writing the normalizer and the merge are being built again on
+commit 92e26ba, and the top, the ECO revision, their sign-off runs and the
+own checks follow in the same ``make signoff``. Their results will be added
+here.
