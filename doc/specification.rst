@@ -691,10 +691,6 @@ Power grid
      - top
      - strap pairs every 10.8 um over the whole die, one pair crossing each
        gap between the normalizers and joining the partitions' M6 pins
-   * - M5 (vertical)
-     - normalizer, over each register file
-     - four VDD and VSS strap pairs at a 2.16 um pitch, 0.312 um wide, joined
-       to the register file's M4 supply bars and to the M6 straps
    * - M8 (horizontal), M9 (vertical)
      - top
      - a mesh of 1.8 um straps, one VSS and one VDD strap every 10 um, with
@@ -704,7 +700,8 @@ The top is fed at bump sites on M9, on a 50 um grid for each rail with VSS
 25 um west and south of VDD (VDD at 49.2 + 50i um in both axes), which gives
 50 sites a rail on this die. Each site lies where an M9 strap of its rail
 crosses an M8 strap of the same rail. M8 and M9 carry no signal, so the
-mesh costs no routing.
+mesh costs no routing. The register files' M4 supply bars meet the M5 straps
+that cross them.
 
 IR budget
 ~~~~~~~~~
