@@ -48,12 +48,14 @@ $(1)_BUILD := build/$(1)
 $(1)_ORFS_RESULTS := build/$(1)/orfs/results/asap7/$(1)/base
 $(1)_SDC := sdc/$(1)_func.sdc sdc/$(1)_shift.sdc sdc/$(1)_ports.sdc
 $(1)_BACKEND := flow/common/corners.tcl flow/common/clock_balance.tcl flow/$(1)/settings.tcl flow/$(1)/backend.tcl sdc/$(1)_flow.sdc $$($(1)_SDC) $(PARTITION_COMMON)
-$(1)_SYNTH_VARS := NUM_CORES=$(PARTITION_SYNTH_THREADS) DONT_USE_CELLS="$(PARTITION_DONT_USE)"
+$(1)_SYNTH_VARS := NUM_CORES=$(PARTITION_SYNTH_THREADS) DONT_USE_CELLS="$(PARTITION_DONT_USE)" PROJECT_ROOT=.
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) repair-$(1) timing-$(1) views-$(1) image-$(1) early-$(1) \
 	cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) image-routed-$(1) signoff-$(1) early-views-$(1)
 
-# Synthesis through ORFS
+# Synthesis through ORFS. Yosys names the nets of a function's result after its source file, so the RTL is
+# read by paths from the checkout's root: with absolute paths the names, and with them the layout, would
+# depend on where the checkout lies.
 build/$(1)/stamps/synth.sha: FORCE
 	$$(call partition_stamp,$(PARTITION_RTL_$(1)) flow/$(1)/config.mk $$($(1)_SDC),$$($(1)_SYNTH_VARS))
 
