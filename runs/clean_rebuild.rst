@@ -53,20 +53,58 @@ register files' pin channels and on clock slew at TT; ``runs/power_grid.rst``
 gives both causes. Commit 92e26ba took the register-file straps back out, and
 the normalizer is built again on the grid of the recorded build.
 
-The top
--------
+The top on the new mesh
+-----------------------
 
-The top's stages up to detailed routing ran on the normalizer with the
-register-file straps (floorplan to global route in 14 minutes), and the run
-was stopped when that normalizer was set aside. Its tree gave a clk_core
-insertion of 537.5 ps mean and 562.3 ps at most at SS, with 49.1 ps of spread
-over the top's registers. The power grid stage laid the new M8 and M9 mesh
-without a warning.
+The top's stages ran on the views of the normalizer with the register-file
+straps while that normalizer was judged, so they served as a trial of the
+top's flow on the new M8 and M9 mesh. The power grid stage laid the mesh
+without a warning, and floorplan to global route took 14 minutes. The tree
+gave a clk_core insertion of 537.5 ps mean and 562.3 ps at most at SS, with
+49.1 ps of spread over the top's registers. Detailed routing ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    route: detailed route done, 0 violations
+
+The route repair read the extracted wires and began as in earlier passes::
+
+    repair: on the routed wires, setup -17.0 ps at SS, hold -16.3 ps at SS and -19.6 ps at FF
+    repair: 488 endpoints under their hold targets (3.0 ps, 30.0 ps between partitions)
+    repair: cells sized, setup 31.8 ps at SS, hold -16.3 ps at SS and -19.6 ps at FF
+
+It was stopped there, since its views were set aside.
+
+Normalizer on the recorded grid: the layout followed the checkout's path
+--------------------------------------------------------------------------
+
+On commit 92e26ba the normalizer routed with no violation (60 minutes of
+detailed routing on 8 threads), and its route repair took 14 threshold swaps
+to reach 3.2 ps of hold at FF. Its final netlist and DEF, however, differed
+from the recorded build's, where the merge's had been equal. The synthesized
+netlists differ in their names: Yosys names the nets of a function's result
+after the source file as it was read, and the partitions' RTL was read by
+absolute paths, so 1,375 of the normalizer's net names carried the
+checkout's folder::
+
+    u_multiply_add/carry_save$func$/var/cache/aggregator/clean/repo/rtl/normalizer/normalizer_multiply_add.v:156$13228.$result[81]
+
+With the paths replaced, the two synthesized netlists are equal line for
+line, so the names are the one difference in what the back end reads, and
+the tools break ties by name in places. The merge's names carry no path, and
+it came out the same. The recorded normalizer's stages did not all run at 8
+threads, so the names are the likely cause of the new layout rather than a
+proven one. Commit
+3d10405 reads the partitions' RTL by paths from the checkout's root (a
+synthesis in a scratch folder then named the same nets
+``$func$./rtl/normalizer/normalizer_multiply_add.v:...``), and the top's
+netlist, whose names carry no path, is left as it is. The rebuild was started
+again from an empty ``build`` on that commit. The normalizer that it gives
+will differ from the recorded one, and from here on any checkout gives the
+same.
 
 Not yet run
 -----------
 
-At the time of writing the normalizer and the merge are being built again on
-commit 92e26ba, and the top, the ECO revision, their sign-off runs and the
-own checks follow in the same ``make signoff``. Their results will be added
-here.
+The rebuild on commit 3d10405 started at 05:51 on 2026-12-28. The partitions,
+the top, the ECO revision, their sign-off runs and the own checks all follow
+in that one ``make signoff``, whose results will be added here.

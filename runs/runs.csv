@@ -128,3 +128,5 @@ aggregator ECO,whole sign-off (second build on the tenth pass; build/signoff/agg
 merge,clean rebuild to sign-off (make signoff; SIGNOFF PASS; netlist DEF and views equal to the recorded build's),54.3,0.0,3.9,0,0,6838,41683,2cdf7c1,clean_rebuild.rst
 normalizer,clean rebuild (make signoff; register-file straps; stopped in route repair by EST-0104),,,,,,,,2cdf7c1,clean_rebuild.rst
 normalizer,clean rebuild to sign-off (register-file straps; route repair: 44 swaps and 1 hold buffer; SIGNOFF FAIL on IR 0.73% and clock slew 71.5 ps at TT),10.9,0.0,1.7,0,0,10867,61662,64050d8,power_grid.rst
+aggregator,detailed route and start of route repair (clean rebuild trial on the M8 and M9 mesh; views of the normalizer with register-file straps; stopped),-17.0,,-19.6,,0,,,92e26ba,clean_rebuild.rst
+normalizer,routed and repaired (clean rebuild on the recorded grid; 14 threshold swaps; names carried the checkout's path; set aside),,,3.2,0,0,,,92e26ba,clean_rebuild.rst

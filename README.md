@@ -22,9 +22,17 @@ against the top's 1.5% at the runs' power, from 2.63%. The same commit put
 four M5 strap pairs over each of the normalizer's register files, which a
 probe read at 0.23% against 0.5%, but its rebuild failed the drop in the
 register files' pin channels and the clock slew at TT, and that grid was
-taken back out. Every level is being rebuilt by `make signoff` from a clean
-checkout. Until its runs are recorded, the figures below come from the tenth
-pass on the previous grids.
+taken back out.
+
+A first `make signoff` from a clean checkout (`runs/clean_rebuild.rst`)
+rebuilt the merge byte for byte equal to its recorded build and signed it
+off, found and fixed a stop in the partitions' route repair (EST-0104 after
+threshold swaps), and showed that the normalizer's layout followed the
+checkout's folder through net names. Commit 3d10405 removes that, so the
+normalizer's next build will differ from the recorded one. The rebuild of
+every level on that commit started at 05:51 on 2026-12-28 and runs past
+this landing. Until its runs are recorded, the figures below come from the
+tenth pass on the previous grids.
 
 **No level but the merge is signed off.** Whole sign-off runs of every level
 on the current RTL give `SIGNOFF PASS merge` (27 checks passed), `SIGNOFF
