@@ -161,7 +161,7 @@ over several sessions, each stage restarted only when its inputs changed.
 | `make final-aggregator-eco` | the ECO revision on the routed base, to its final reports, GDS and picture |
 | `make own-checks` | scan flush, SLVT share, flat timing, clock skew, routed floorplan and top-level drop checks |
 | `make own-checks-eco` | scan flush, SLVT share, flat timing, clock skew and top-level drop on the ECO revision, against its own constraints |
-| `make signoff` | every level to GDS, the ECO revision too, the `signoff` command at every level and on the ECO revision (recording its figures), then the own checks of both revisions |
+| `make signoff` | every level to GDS, the ECO revision too, the `signoff` command at every level and on the ECO revision (recording its figures, each level's run starting once that level is built), then the own checks of both revisions; `make -j3 signoff` runs the partitions side by side |
 | `make doc-check` | parses every document |
 
 Every result goes under `build/`. The flow is ORFS through synthesis, then
