@@ -105,6 +105,9 @@ same.
 Not yet run
 -----------
 
-The rebuild on commit 3d10405 started at 05:51 on 2026-12-28. The partitions,
-the top, the ECO revision, their sign-off runs and the own checks all follow
-in that one ``make signoff``, whose results will be added here.
+The rebuild on commit 3d10405 started at 05:51 on 2026-12-28 from an empty
+``build``. Its merge, synthesized from the RTL by relative paths, was routed
+with no violation by 06:40, and its final netlist and DEF are again equal to
+the recorded build's. The normalizer was in detailed routing at the time of
+writing. The top, the ECO revision, the sign-off runs and the own checks all
+follow in that one ``make signoff``, whose results will be added here.
