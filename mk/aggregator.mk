@@ -172,7 +172,6 @@ $(eval $(call aggregator_backend_stage,route_global,flow/aggregator/route_global
 $(eval $(call aggregator_backend_stage,route_detail,flow/common/detail_route.tcl,route_global,5_1_grt.odb,5_2_route.odb))
 $(eval $(call aggregator_backend_stage,fill,flow/common/fill.tcl,route_detail,5_2_route.odb,5_3_fill.odb))
 $(eval $(call aggregator_backend_stage,extract,flow/common/extract.tcl,fill,5_3_fill.odb,5_3_fill.spef))
-$(eval $(call aggregator_backend_stage,route_eco,flow/aggregator/route_repair.tcl,extract,5_3_fill.spef,5_4_eco.odb,flow/aggregator/route_changed.tcl))
 $(eval $(call aggregator_backend_stage,extract_repaired,flow/common/extract.tcl,route_eco,5_4_eco.odb,5_4_eco.spef,,EXTRACT_FROM=5_4_eco))
 
 # Run a stage that routes among kept wires: command, log, file of unreached pins. When the detailed router
@@ -188,6 +187,16 @@ rm -f $(3); for attempt in 1 2 3 4; do \
 	echo "route: attempt $$attempt stopped at $$pin, which has no access point; it is cleared in the next"; \
 done
 endef
+
+$(AGGREGATOR_BUILD)/route_eco.stamp: $(AGGREGATOR_BUILD)/extract.stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
+	$(call aggregator_stamp,flow/aggregator/route_repair.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl \
+		$(AGGREGATOR_BACKEND) $(AGGREGATOR_BUILD)/extract.stamp,$(AGGREGATOR_LATENCY_ENV))
+
+$(AGGREGATOR_BUILD)/5_4_eco.odb: $(AGGREGATOR_BUILD)/route_eco.stamp $(AGGREGATOR_BUILD)/5_3_fill.spef
+	@echo "aggregator: route_eco"
+	@mkdir -p $(AGGREGATOR_BUILD)/logs $(AGGREGATOR_BUILD)/reports
+	$(call route_attempts,$(AGGREGATOR_LATENCY_ENV) $(AGGREGATOR_SHARED_ENV) openroad -no_init -no_splash -exit \
+		-threads $(AGGREGATOR_THREADS) flow/aggregator/route_repair.tcl,$(AGGREGATOR_BUILD)/logs/route_eco.log,$(AGGREGATOR_BUILD)/reports/route_repair_unreached.txt)
 
 $(AGGREGATOR_BUILD)/route_drive.stamp: $(AGGREGATOR_BUILD)/extract_repaired.stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
 	$(call aggregator_stamp,flow/aggregator/route_drive.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl \

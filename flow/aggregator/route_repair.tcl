@@ -4,6 +4,7 @@ source flow/aggregator/load.tcl
 source flow/aggregator/backend.tcl
 source flow/common/corners.tcl
 source flow/aggregator/route_changed.tcl
+source flow/aggregator/route_around.tcl
 read_db $build/5_3_fill.odb
 use_view_copies
 read_libraries
@@ -157,13 +158,29 @@ check_placement -verbose
 global_connect
 
 # Clear the wires of the nets that reach a changed cell or lost a load to a buffer, and route them among
-# the kept ones
+# the kept ones. The router stopped with DRT-1231 on a kept scan enable pin near a resized cell on the
+# rebuild from ebad3f4, so the nets of the cells whose pins an earlier attempt could not reach, and the nets
+# around them, are cleared as well.
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] 1
         }
+    }
+}
+set unreached [unreached_cells $build/reports/route_repair_unreached.txt]
+foreach inst $unreached {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+if {[llength $unreached]} {
+    foreach name [nets_around $unreached 8.0 2.0] {
+        dict set touched $name 1
     }
 }
 foreach name [dict keys $touched] {
