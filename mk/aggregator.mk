@@ -143,10 +143,13 @@ check-aggregator: $(AGGREGATOR_BUILD)/repair.odb
 # Back-end stages. The clock tree, its repair and the global route are the top's own scripts, since they read
 # the partitions' views; detailed route, fill and the final database come from the shared scripts, which take
 # the database names 5_1_grt.odb onwards. The partitions' measured clock latencies set the balance of the tree
-# (NORMALIZER_LATENCY and MERGE_LATENCY in ps, defaults in flow/aggregator/backend.tcl).
+# (NORMALIZER_LATENCY and MERGE_LATENCY in ps, which override the latency files of the views). The stamps
+# name the latency files whether or not they exist when make starts, since every stamp is written after the
+# views. A wildcard left them out of the stamps of a run that began without views, so the next run rebuilt
+# the top from its clock tree.
 AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/aggregator/route_clocks.tcl flow/common/restitch.tcl flow/common/corners.tcl \
 	flow/common/clock_balance.tcl $(AGGREGATOR_COMMON) \
-	$(wildcard $(NORMALIZER_VIEWS)/normalizer_latency.txt $(MERGE_VIEWS)/merge_latency.txt)
+	$(if $(NORMALIZER_LATENCY),,$(NORMALIZER_VIEWS)/normalizer_latency.txt) $(if $(MERGE_LATENCY),,$(MERGE_VIEWS)/merge_latency.txt)
 AGGREGATOR_LATENCY_ENV := $(if $(NORMALIZER_LATENCY),NORMALIZER_LATENCY=$(NORMALIZER_LATENCY)) \
 	$(if $(MERGE_LATENCY),MERGE_LATENCY=$(MERGE_LATENCY))
 AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=5_3_fill FINAL_FROM=5_5_drive
