@@ -145,11 +145,29 @@ checks passed)::
 
 Setup at SS has 3.3 ps to spare and hold at FF 2.6 ps.
 
-Not yet run
------------
+Top's route repair on commit ebad3f4
+------------------------------------
 
-At the time of writing the top was in its route repair on the new views.
-The ECO revision, the top's sign-off runs and the own checks follow in the
-same ``make signoff``. The ECO's frozen-design table
-(``signoff/aggregator_eco_frozen.toml``) is written from the base's layout,
-so the new one must be committed before the ECO's sign-off run.
+The top's route repair on the new views sized its cells for setup (from
+-16.3 ps to +10.0 ps at SS) and added hold buffers at 324 endpoints under
+their targets, and then its detailed route among the kept wires stopped::
+
+    [ERROR DRT-1231] Pin u_event_counters.g_single\[14\].count\[29\]$_SDFFE_PP0P_/SE does not have access point
+    Error: route_repair.tcl, 178 DRT-1231
+
+The pin is a scan enable pin of a kept cell next to a resized one, which is
+the case that the drive stage and the ECO's repair already handle: a failed
+attempt writes the pin to a file, and the next attempt clears the nets of
+its cell and of every cell within 8 um and 2 um of it as well. Commit
+5d004db gives the route repair the same retry (``make`` runs it up to four
+times).
+
+The run was resumed with ``make -j3 signoff`` at 14:59 on 2026-12-28. It
+started the top again from its clock tree, because the stamps of the top's
+back-end stages had been written by a ``make`` that began before the views
+existed, and a wildcard had left the partitions' latency files out of them.
+The clock tree itself had read those files, so the rebuilt stages are the same
+as the first ones. Commit a8129ad names the latency files in the stamps outright.
+Both partitions' sign-off runs were repeated on the same layouts and passed
+again (``SIGNOFF PASS normalizer``, 26 checks, and ``SIGNOFF PASS merge``,
+26 checks).
