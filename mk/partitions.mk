@@ -87,9 +87,9 @@ build/$(1)/2_4_tapcell.odb: build/$(1)/2_3_pins.odb build/$(1)/stamps/2_4_tapcel
 	$$(call partition_stage,$(1),flow/common/tapcell.tcl)
 
 build/$(1)/stamps/2_5_pdn.sha: FORCE
-	$$(call partition_stamp,flow/common/pdn.tcl $(PARTITION_COMMON))
+	$$(call partition_stamp,flow/common/pdn.tcl $(wildcard flow/$(1)/pdn.tcl) $(PARTITION_COMMON))
 build/$(1)/2_5_pdn.odb: build/$(1)/2_4_tapcell.odb build/$(1)/stamps/2_5_pdn.sha
-	$$(call partition_stage,$(1),flow/common/pdn.tcl)
+	$$(call partition_stage,$(1),$(firstword $(wildcard flow/$(1)/pdn.tcl) flow/common/pdn.tcl))
 
 build/$(1)/stamps/2_6_scan.sha: FORCE
 	$$(call partition_stamp,flow/common/scan_swap.tcl flow/common/scan.tcl $(PARTITION_COMMON))
