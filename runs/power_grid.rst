@@ -151,6 +151,33 @@ trial of commit ebad3f4's grid             0.26%       0.39%       54.2 ps
 The trial's sign-off run covered only those two checks. The whole run comes
 from the clean rebuild of commit ebad3f4.
 
+Vias onto the register files' bars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalizer's whole sign-off run on the clean rebuild of commit ebad3f4
+passed, but the top's failed DRC on markers that all lie in the normalizers::
+
+    fail rule/M4.W.3: 1934 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+        at (344.56, 57.46) in aggregator, (344.35, 57.46) in aggregator, (341.97, 57.46) in aggregator and 1931 more; stock blocks have none
+
+A query of the top's GDS at the markers found the cell
+``VIA_via4_5_216_96_2_1_250_58`` inside ``normalizer``. Each of the 2,064
+vias from a register file's M5 straps to its M4 supply bars draws M4 over
+the whole crossing, 0.216 x 0.096 um, and 0.096 um is four times the M4
+width. The register file's own bars are 0.096 um too, but its cell is empty
+in the GDS, so the via's M4 stands alone there. The normalizer's run takes
+the register file as a black box with its LEF pins and did not report the
+rule; the top's run reads the normalizer's GDS as it is. The GDS of the
+recorded grid holds no via of this kind, since its register files had no
+straps of their own, and the tenth pass's top had no M4.W.3 marker.
+
+Commit 0d246af replaces each of those vias, after pdngen, with one whose M4
+is 0.216 x 0.072 um (three times the width) with one row of cuts
+(``flow/normalizer/pdn.tcl``). That halves the cuts from each bar to each
+strap. The merge's grid script is unchanged, so the merge keeps its build.
+The rebuild of the normalizer and the top on that commit is the test of
+both the rule and the drop.
+
 Top
 ---
 
