@@ -138,10 +138,12 @@ repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_
 # timing does there. Between two partitions that is 27 ps (the base's route repair gives the figures). From a
 # partition to the top's registers the views read 11 to 18 ps better (the merge's root to the output stage,
 # and the normalizers' events to the counters, on the ECO build over the tenth pass's base), and the moved
-# flops' load on the output stage's clock leaves makes those paths the ECO's tightest.
+# flops' load on the output stage's clock leaves makes those paths the ECO's tightest. Paths from the top's
+# registers into a partition read about 5 ps worse flat than through the views, as in the base's route repair.
 set target 3.0
 set view_margin 27.0
 set launch_margin 18.0
+set capture_margin 8.0
 set step 8.0
 set setup_floor 40.0
 proc in_partition {pin} {
@@ -161,6 +163,8 @@ foreach corner {SS FF} {
         set wanted $target
         if {[in_partition [get_property $path startpoint]]} {
             set wanted [expr {$target + ([in_partition $pin] ? $view_margin : $launch_margin)}]
+        } elseif {[in_partition $pin]} {
+            set wanted [expr {$target + $capture_margin}]
         }
         if {$slack >= $wanted} continue
         if {![dict exists $holds $name] || $slack < [lindex [dict get $holds $name] 0]} {
