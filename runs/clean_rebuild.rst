@@ -171,3 +171,58 @@ as the first ones. Commit a8129ad names the latency files in the stamps outright
 Both partitions' sign-off runs were repeated on the same layouts and passed
 again (``SIGNOFF PASS normalizer``, 26 checks, and ``SIGNOFF PASS merge``,
 26 checks).
+
+The second attempt cleared 1,309 nets, among them those of 342 cells around
+the unreached one, and routed them with no violation. The drive stage added
+9 buffers, and the final timing of the top read setup +33.1 ps at SS and
+hold +1.8 ps at FF in the functional mode, with no slew or capacitance miss.
+
+Top's sign-off run on commit ebad3f4
+------------------------------------
+
+The top's whole run (``build/signoff/aggregator``) passed 26 checks and
+failed one::
+
+    SIGNOFF FAIL aggregator (not signed off): 26 passed; failed: drc; open: ir
+    fail rule/M4.W.3: 1934 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+        at (344.56, 57.46) in aggregator, (344.35, 57.46) in aggregator, (341.97, 57.46) in aggregator and 1931 more; stock blocks have none
+    fail drop/VSS: 3.5665 % (at most 1.5), 22.5 mV at u_normalizer_3 (450.576, 140.373) [open: tool: ...]
+    fail drop/VDD: 3.4767 % (at most 1.5), 21.9 mV at u_normalizer_2 (320.976, 140.757) [open: tool: ...]
+    setup/func/SS 0.040427 ns (at least 0), u_config_receiver.stream_done$_SDFF_PP0_/QN to u_config_receiver.u_hold_gate.u_icg/ENA
+    output_setup/func/SS 0.033136 ns (at least 0), hresetn to hreadyout
+    hold/func/FF 0.0022 ns (at least 0), u_sync_distribution.normalizer_master_time[26]$_DFF_P_/QN to u_normalizer_0/sync_master_time[26]
+
+Every M4.W.3 marker lies on a via from a register file's M5 straps to its M4
+supply bars inside a normalizer (``runs/power_grid.rst``, "Vias onto the
+register files' bars"). Commit 0d246af narrows those vias. ``levels`` passed,
+since both partitions' runs now pass. The drop is the command's fault listed
+under ``aggregator:ir``, at 3.48% and 3.57% on the mesh of commit 2cdf7c1
+against 7.91% and 7.49% on the tenth pass.
+
+The own checks of the base (``make own-checks``, run beside the ECO's build)
+passed the scan flush (22 chains) and the SLVT share (flat 19.95%), and flat
+timing failed hold at FF in the functional mode::
+
+    flat: whole design hold, worst slack -2.9 ps: FAIL
+    flat: boundary of u_normalizer_0 hold, worst slack -2.9 ps: FAIL
+    flat: boundary of u_normalizer_3 hold, worst slack -2.2 ps: FAIL
+
+The worst path runs from ``u_sync_distribution.normalizer_master_time[26]``
+to ``u_normalizer_0/sync_master_in[26]``, the path whose hold sign-off reads
+as +2.2 ps through the normalizer's view. The views read paths from the
+top's registers into a partition 5.1 ps better than flat timing does, and
+the route repair gave them only the top's own 3 ps target. Commit 87d48fc
+gives them 8 ps more, in the ECO's repair too. Setup was met flat at every
+corner (+6.3 ps at SS), and hold at SS (+13.1 ps).
+
+Rebuild on commit 87d48fc
+-------------------------
+
+The fixes above change the normalizer's grid and the top's route repair, so
+a second clean folder was laid out for them at 18:24 on 2026-12-28, with
+the merge's build and the syntheses of every level copied from the first
+folder (their inputs are unchanged, and their stamps compare content). The
+normalizer is built again from its grid stage, and the top and the ECO
+revision from their floorplans. Its repeat of the merge's sign-off run was
+stopped after 35 minutes, when the two detailed routes beside it left 3 GB
+of memory free; the merge's run of the first folder stands for that layout.

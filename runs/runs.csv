@@ -134,3 +134,6 @@ normalizer,clean rebuild to sign-off (recorded grid; 14 threshold swaps; SIGNOFF
 normalizer,trial of the register-file straps between strap pairs (routed and repaired; ir and clocks pass: 0.26% and 0.39%; 54.2 ps at TT; 3 slew misses on one net; second route repair stopped),4.7,0.0,2.3,0,0,10918,62070,ebad3f4 but its route repair before the design-rule step,power_grid.rst
 normalizer,clean rebuild to sign-off (commit ebad3f4's grid; 37 threshold swaps and 5 hold buffers; SIGNOFF PASS),3.3,0.0,2.6,0,0,,,ebad3f4,clean_rebuild.rst
 merge,clean rebuild to sign-off (equal to the recorded build; SIGNOFF PASS),,,,0,0,,,ebad3f4,clean_rebuild.rst
+normalizer,whole sign-off repeated on the same layout (clean rebuild on ebad3f4; SIGNOFF PASS),3.3,0.0,1.8,0,0,,62071,ebad3f4,clean_rebuild.rst
+merge,whole sign-off repeated on the same layout (clean rebuild on ebad3f4; SIGNOFF PASS),54.3,0.0,3.9,0,0,,41683,ebad3f4,clean_rebuild.rst
+aggregator,clean rebuild to sign-off (route repair retried once after DRT-1231; SIGNOFF FAIL on DRC: 1934 M4.W.3 markers at the normalizers' register-file vias; IR open as a tool row: 3.48% and 3.57%; flat hold -2.9 ps at FF),33.1,0.0,2.2,2218,1934,,37255,ebad3f4,clean_rebuild.rst
