@@ -215,6 +215,36 @@ the route repair gave them only the top's own 3 ps target. Commit 87d48fc
 gives them 8 ps more, in the ECO's repair too. Setup was met flat at every
 corner (+6.3 ps at SS), and hold at SS (+13.1 ps).
 
+Routed normalizer's utilization
+-------------------------------
+
+The own floorplan check of the routed designs failed on the normalizer
+alone::
+
+    check: normalizer, build/normalizer/5_2_route.odb
+    check: utilization: FAIL (52.1% placed, 52.0% at routing and 62% placement density planned)
+
+A count of the cells of the routed normalizer (before route repair) of the
+tenth pass and of this rebuild shows where the area went. The logic is the
+the same in the counts of its main cell types (flops, XNOR2, AO21, INV and others), and the growth is in buffers:
+
+=====================================  ===========  ===============
+Routed normalizer                      tenth pass   rebuild, ebad3f4
+=====================================  ===========  ===============
+hold buffers driving a hold buffer     2,164        2,440
+other hold buffers                     2,206        2,102
+clock-balance buffers                  345          423
+buffer area, logic and hold (um2)      619.7        638.2
+clock buffer area (um2)                162.9        168.4
+utilization                            51.8%        52.1%
+=====================================  ===========  ===============
+
+The longer hold chains and the extra balance buffers came with commit
+ebad3f4, which moved the register-file stacks and put their clock buffers
+on the strap pairs west of them. Which endpoints need the longer chains has
+not been traced yet, so no fix has been made; the rebuild on commit 87d48fc
+keeps the same placement and clock tree, and will miss by the same amount.
+
 Rebuild on commit 87d48fc
 -------------------------
 
