@@ -25,7 +25,7 @@ break. It gives:
 | `normalizer` | `SIGNOFF PASS` (26 checks) | none |
 | `merge` | `SIGNOFF PASS` (26 checks), netlist and DEF equal to the recorded build | none |
 | `aggregator` | `SIGNOFF FAIL` (26 checks pass) | `drc` (M4.W.3 in the normalizers), `ir` (a `tool:` row) |
-| `aggregator_eco` | still in its route repair at this landing | |
+| `aggregator_eco` | its build on this base was in its drive repair at this landing | |
 
 The top fails DRC on one rule, in the normalizers alone. The vias from each
 register file's M5 straps to its M4 supply bars (added by commit ebad3f4 to
