@@ -9,7 +9,7 @@ holds four copies of a hardened `normalizer` partition, each with eight
 
 ![Routed normalizer partition: the eight register files in the southern columns, logic above them](runs/normalizer_routed.png)
 
-The picture is the routed normalizer (`runs/normalizer_routed.png`). The routed merge is `runs/merge_routed.png`,
+The picture is the routed normalizer of the clean rebuild on commit ebad3f4 (`runs/normalizer_routed.png`). The routed merge is `runs/merge_routed.png`,
 the routed top `runs/aggregator_routed.png`, and the routed ECO revision
 `runs/aggregator_eco_routed.png`.
 
