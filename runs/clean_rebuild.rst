@@ -215,6 +215,12 @@ the route repair gave them only the top's own 3 ps target. Commit 87d48fc
 gives them 8 ps more, in the ECO's repair too. Setup was met flat at every
 corner (+6.3 ps at SS), and hold at SS (+13.1 ps).
 
+The ECO revision was built on that base in the same run. Its placement
+stage changed 1,601 of the top's 38,635 cells (723 added, 878 moved, 4
+removed, 4.1% against 10%), its repair added or resized 111 more, and its
+final reports read setup +27.6 ps at SS and hold +2.0 ps at FF in the
+functional mode. Its sign-off run had not finished when this was written.
+
 Routed normalizer's utilization
 -------------------------------
 

@@ -25,7 +25,7 @@ break. It gives:
 | `normalizer` | `SIGNOFF PASS` (26 checks) | none |
 | `merge` | `SIGNOFF PASS` (26 checks), netlist and DEF equal to the recorded build | none |
 | `aggregator` | `SIGNOFF FAIL` (26 checks pass) | `drc` (M4.W.3 in the normalizers), `ir` (a `tool:` row) |
-| `aggregator_eco` | its build on this base was in its drive repair at this landing | |
+| `aggregator_eco` | built on this base to its final reports (placement changed 1,601 of 38,635 top cells, 4.1%; flow timing setup +27.6 ps at SS, hold +2.0 ps at FF); its sign-off run and own checks were running at this landing | |
 
 The top fails DRC on one rule, in the normalizers alone. The vias from each
 register file's M5 straps to its M4 supply bars (added by commit ebad3f4 to
@@ -94,7 +94,7 @@ rebuild's ECO is recorded.
 | Scan flush | every chain | all 22 chains flush clean on the final netlists of every level (clean rebuild on ebad3f4, and the ECO's second build on the tenth pass) | `make scan-flush`, `make own-checks-eco` |
 | Flat timing across the hierarchy | no negative slack, every boundary path | base: setup met at SS and FF in both modes (+6.3 ps at SS), hold met at SS (+13.1 ps) and missed at FF in the functional mode (-2.9 ps into `u_normalizer_0`, -2.2 ps into `u_normalizer_3`; fixed in commit 87d48fc, rebuild under way), clean rebuild on ebad3f4; ECO passes at SS and FF in both modes: setup +16.5 ps at SS, hold +2.5 ps at FF (second build on the tenth pass) | `make flat-timing`, `make own-checks-eco` |
 | Static IR drop | 2% per rail, 0.5% a partition | normalizer 0.26% VDD / 0.39% VSS, merge 0.20% / 0.28% (both pass); top, with the partitions' current: sign-off 3.48% VDD / 3.57% VSS against its 1.5% (open, a `tool:` row), own check with that current spread along the partitions' straps 1.12% / 0.89% (passes), so the levels add up to 1.38% and 1.28% against 2% (clean rebuild on ebad3f4) | `signoff`, `make ir-spread` |
-| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | second build on the tenth pass's base: 828 cells added, 962 moved, 4 removed (1,794 of 38,474, 4.7%), frozen-design check passes; open on the IR drop and `levels` alone; its build on the clean rebuild's base was in its drive repair at this landing | `runs/aggregator_eco.rst` |
+| ECO revision | 55% out, sync on the south edge at 50% in, at most 10% of the top's cells changed | second build on the tenth pass's base: 828 cells added, 962 moved, 4 removed (1,794 of 38,474, 4.7%), frozen-design check passes; open on the IR drop and `levels` alone; its build on the clean rebuild's base reached its final reports (1,601 of 38,635 cells by its placement stage, 4.1%), and its sign-off run was running at this landing | `runs/aggregator_eco.rst` |
 
 Every level came in far above its cell estimate: the normalizer at 53,678
 synthesized cells against 21,000, the merge at 38,197 against 23,000, and
@@ -126,8 +126,8 @@ Open, each in `signoff/pending`:
   buffers moved (commit ebad3f4). No fix has been tried yet.
 - The top's IR drop in sign-off, a fault of the command (`tool:` row); the
   own check stands in and passes.
-- The ECO revision on the rebuild's base: its build was in its drive repair
-  at this landing, and its sign-off run and own checks had not run.
+- The ECO revision on the rebuild's base: built to its final reports, and
+  its sign-off run and own checks had not finished at this landing.
 
 The rebuild on commit 87d48fc (normalizer from its grid, the top and the ECO
 revision from their floorplans) was under way at this landing
