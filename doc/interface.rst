@@ -519,16 +519,31 @@ is non-decreasing.
 A port takes part when it is enabled, locked and the core holds a
 configuration. A port that does not take part is absent: its records are
 dropped and counted in ``ABSENT[k]``, and the merge does not wait for it.
-A port joins when it starts to take part, and a relock makes it join again.
-Disabling a port clears its lock. After a join the port stays absent at its
-leaf until its first bound has been computed in its bound slot. A record that
-reaches the late check in that time is accepted without the check and sets
-``A``.
+A port joins when it starts to take part. Every sample that relocks a locked
+port makes it leave and join again in the same cycle. Disabling a port clears
+its lock. After a join the port stays absent at its leaf until its first
+bound has been computed in its bound slot. A record that reaches the late
+check in that time is accepted without the check and sets ``A``.
 
-A joining port may send records below what other ports have already sent.
-Such a record leaves out of (time, port) order only if it orders below the
-highest record that any port sent before the joining port's first bound, and
-the output stage then drops and counts it. Every other record leaves in order.
+When a port joins, every record of the port that was converted before the
+join and has not yet left its merge leaf is discarded. A discarded record
+was counted in ``ACCEPTED[k]``. It leaves the merge ahead of every other
+record, and the output stage drops it and counts it in ``OUTPUT_DROPPED``, so
+records converted with the old offset never hold back the port's new ones.
+
+A port is behind when its bound ``A`` is earlier than the time of the last
+record out. A port that is behind is absent at its leaf, so the merge does not
+wait for it, while its records are checked against ``A`` and accepted as
+above. The normalizer compares ``A`` with the last time out, as it stood at
+most 6 ``clk_core`` cycles earlier, in each of the port's bound slots. While
+the output stage holds no valid time (after a reset, or once ``IDLE_LIMIT`` has
+expired), no port is behind. The merge never sends a record later than the
+bound of a port that is present, so a port that takes part becomes behind
+only by a join below what has already gone out, for example after a relock
+that moves its common time back. Such a port holds back no other port's
+records. Its records that are earlier than the last record out leave the
+merge and are dropped and counted by the output stage. A record whose time
+equals that of the last record out leaves. Every other record leaves in order.
 
 The bound reaches the merge at most 14 ``clk_core`` cycles after the local time
 ``E`` that it reflects.
@@ -538,8 +553,9 @@ Output stage
 
 The output stage keeps the common time of the last emitted record. A record
 from the merge that is earlier than it is dropped and counted in
-``OUTPUT_DROPPED``. Only a port that joins below what has already gone out can
-cause this. When no record has come from the merge for ``IDLE_LIMIT`` cycles
+``OUTPUT_DROPPED``. Only a record discarded at a join, or a record of a port
+that joined below what has already gone out, can cause this. A discarded
+record is dropped whatever its time and leaves the stored time as it was. When no record has come from the merge for ``IDLE_LIMIT`` cycles
 (2^30 cycles, about 1.15 s, at reset), the stored time is marked invalid and the
 next record is emitted without the check. Without this, a record that follows
 an idle period of more than 2^63 units (39 hours) would look early and be
@@ -617,6 +633,14 @@ to 4n+3 as its local ports 0 to 3.
      - in
      - 4
      - one-cycle pulse: the leaf freed one entry
+   * - ``leaf_discard``
+     - out
+     - 4
+     - one-cycle pulse: the leaf discards its records (see the leaf protocol)
+   * - ``merged_time``, ``merged_time_valid``
+     - in
+     - 64, 1
+     - time of the last record out, and whether the output stage holds one
    * - ``event_accepted``, ``event_late``, ``event_absent``
      - out
      - 4 each
@@ -718,10 +742,14 @@ One copy, ``u_merge``. Leaf k serves port k.
      - out
      - 16
      - one-cycle pulse when leaf k frees an entry
-   * - ``merged_valid``
+   * - ``leaf_discard``
+     - in
+     - 16
+     - one-cycle pulse: leaf k discards its records
+   * - ``merged_valid``, ``merged_discarded``
      - out
-     - 1
-     - a merged record
+     - 1, 1
+     - a merged record, and whether it was discarded
    * - ``merged_port``, ``merged_timestamp``, ``merged_descriptor``
      - out
      - 4, 64, 48
@@ -760,7 +788,12 @@ In every cycle each port's leaf outputs carry one of three transfers:
 The normalizer starts with ``LEAF_DEPTH`` = 4 credits and regains one for each
 ``leaf_credit`` pulse. It sends a record only with a credit. While a record of
 the port is between its late check and its leaf, the normalizer does not send
-a newer bound: ``leaf_key`` then holds the last key sent. When a port joins,
+a newer bound: ``leaf_key`` then holds the last key sent.
+
+``leaf_discard`` may come with any of the transfers. The leaf then marks as
+discarded every record that it holds, and the record of the same transfer. The
+normalizer pulses it once when a port joins, and again with each record that
+it sends which was converted before the join. When a port joins,
 its first bound may be below the bound that it had before.
 
 The merge leaf holds up to ``LEAF_DEPTH`` records. Its key is its oldest
@@ -768,6 +801,8 @@ record if it holds one. Otherwise the leaf takes the key of every transfer
 that it receives, so its key is the last bound that its port sent, or absent
 while the port sends ``leaf_absent``. Records
 held by a leaf whose port became absent still leave in order. Each merge node
-compares its two children's keys. An absent key loses every compare, and the
-left child (lower port) wins a tie. A record moves up only when its time is no
-later than every bound on the other side.
+compares its two children's keys. A discarded record wins every compare, an
+absent key loses every compare, and the left child (lower port) wins a tie. A
+record that is not discarded moves up only when its time is no later than
+every bound on the other side. Discarded records leave the merge with
+``merged_discarded``, and the top's output stage drops them.

@@ -194,11 +194,28 @@ and is dropped and counted. An accepted record raises ``A`` to its own common
 time, so each port's stream is non-decreasing. ``A`` never falls while the
 port takes part.
 
-When a port joins or relocks, its bound is marked invalid, and the port stays
-absent at its leaf until its first bound has been computed. The first result
-after the join then loads ``A`` instead of raising it, which lets a relocked
-port come back below its old bound. A record that reaches the late check in
-that gap is accepted without the check and sets ``A`` itself.
+When a port joins, and at every relock, its bound is marked invalid, and the
+port stays absent at its leaf until its first bound has been computed. The
+first result after the join then loads ``A`` instead of raising it, which lets
+a relocked port come back below its old bound. A record that reaches the late
+check in that gap is accepted without the check and sets ``A`` itself.
+
+A join also discards the records of the port that were converted before it.
+The skew FIFO counts the records that it holds when the join passes the late
+check, and the leaf port sends that many with ``leaf_discard``, after one
+``leaf_discard`` pulse of its own that marks the records already in the merge
+leaf. Discarded records leave the merge ahead of the others and are dropped
+and counted at the output stage, so the counters need no new path and the
+port's new records never wait behind records converted with the old offset.
+
+The top returns the time of the last record out to every normalizer. In each
+bound slot the late check compares the port's bound with it, and a port whose
+bound is earlier is behind and sends ``leaf_absent``. The merge never sends a
+record later than a present port's bound, so only a join below what has gone
+out makes a port behind, and the merge then goes on without it instead of
+waiting until its bound catches up. This matters after a step of master time
+back, when the ports relock one by one: a port on the new scale would
+otherwise hold every port still on the old one.
 
 A port that is disabled, not locked, or waiting for its configuration is
 absent. It drops and counts its records and sends ``leaf_absent`` to its leaf
@@ -238,8 +255,9 @@ its port sent, or else absent. There is no separate bound register, which
 saves 1,024 flops. A node's head shows the registered minimum of its
 children's keys in the same way.
 
-Each node compares its children's keys. An absent key loses every compare, and
-the left child (the lower port) wins a tie. A node takes the winner only if it
+Each node compares its children's keys. A discarded record wins every
+compare, an absent key loses every compare, and the left child (the lower
+port) wins a tie. A node takes the winner only if it
 is a record and the node's registered count is below ``NODE_DEPTH``, and each
 level adds one port bit to the entry, so the root's entries carry the whole
 port number. The root takes its winner straight into the ``merged_*`` output
@@ -266,12 +284,13 @@ that the RTL keeps:
 * While a record of the port waits between its late check and its leaf, the
   port repeats the last key that it sent. A bound sent past a waiting record
   made the leaf's key fall.
-* After a relock below records still held in the leaf, the held records leave
-  first, and the new lower records are dropped and counted at the output
-  stage.
-* After a join below what has already left, only the joining port's records
-  below the high-water mark may be dropped. The exact rule is in *Interface*,
-  section "Bounds and the late check".
+* A join discards the records of the port that are still in the normalizer
+  or its leaf, and they leave ahead of every other record. Before this rule,
+  records converted with the old offset stayed ahead of the port's new
+  records, so a relock ahead and back held the port for the size of the step.
+* A port whose bound is below the last record out is absent at its leaf.
+  Only its own records below that time may be dropped, at the output stage.
+  The exact rule is in *Interface*, section "Bounds and the late check".
 
 What the models leave out is listed in *Merge models*, section "What the
 models leave out".
@@ -282,8 +301,9 @@ Output stage
 The top registers the merged record at the merge's pins in a cycle of its
 own, because those pins lie a channel away from the ``out_*`` pins, and then
 checks its order. The stage keeps the time of the last record that it emitted,
-and drops and counts any record earlier than that one. Only a port that joins
-below what has already gone out can cause such a drop.
+and drops and counts any record earlier than that one, and every discarded
+record, which leaves the stored time as it was. Only a join can cause such a
+drop.
 
 The stored time does not advance while no record flows. After an idle period
 longer than half the time range, a new record would look early under the
