@@ -381,7 +381,8 @@ are ignored on write. RW registers read back the last value written.
      - ``OUTPUT_DROPPED``
      - RO
      - 0
-     - records dropped by the output stage's order check
+     - records dropped by the output stage: by its order check, and every
+       discarded record
    * - 0x1C8
      - ``SYNC_TAKEN``
      - RO
@@ -526,24 +527,39 @@ bound has been computed in its bound slot. A record that reaches the late
 check in that time is accepted without the check and sets ``A``.
 
 When a port joins, every record of the port that was converted before the
-join and has not yet left its merge leaf is discarded. A discarded record
-was counted in ``ACCEPTED[k]``. It leaves the merge ahead of every other
-record, and the output stage drops it and counts it in ``OUTPUT_DROPPED``, so
-records converted with the old offset never hold back the port's new ones.
+join and has not yet left the merge is discarded. A discarded record was
+counted in ``ACCEPTED[k]``. It leaves the merge ahead of every other record,
+and the output stage drops it and counts it in ``OUTPUT_DROPPED``, so records
+converted with the old offset never hold back the port's new ones.
 
-A port is behind when its bound ``A`` is earlier than the time of the last
-record out. A port that is behind is absent at its leaf, so the merge does not
-wait for it, while its records are checked against ``A`` and accepted as
-above. The normalizer compares ``A`` with the last time out, as it stood at
-most 6 ``clk_core`` cycles earlier, in each of the port's bound slots. While
-the output stage holds no valid time (after a reset, or once ``IDLE_LIMIT`` has
-expired), no port is behind. The merge never sends a record later than the
-bound of a port that is present, so a port that takes part becomes behind
-only by a join below what has already gone out, for example after a relock
-that moves its common time back. Such a port holds back no other port's
-records. Its records that are earlier than the last record out leave the
-merge and are dropped and counted by the output stage. A record whose time
-equals that of the last record out leaves. Every other record leaves in order.
+A port is behind when its bound ``A`` lies more than ``ALLOWANCE[k]`` plus
+``RELOCK_LIMIT`` below the time of the last record out, that is when its
+common time lies more than ``RELOCK_LIMIT`` below it. The port is then on
+another time scale than the merge, which happens only after a join, for
+example after a relock that moved its common time back. A port that is behind
+is absent at its leaf, so the merge does not wait for it. Its records earlier
+than the last time out are late: they are dropped and counted in
+``LATE[k]``. A record at or after the last time out is accepted and raises
+``A``, and the port is no longer behind from its next bound slot. The
+normalizer compares ``A`` with the last time out, as it stood at most 6
+``clk_core`` cycles earlier, in each of the port's bound slots. While the
+output stage holds no valid time (after a reset, once ``IDLE_LIMIT`` has
+expired, and always with ``IDLE_LIMIT`` = 0), no port is behind.
+
+A port that joins, or stops being behind, may find records of other ports
+that entered the merge while it was absent. Its record leaves out of (time,
+port) order only if it orders below such a record, which another port sent
+into the merge before the port's first bound reached its leaf. The output
+stage then drops and counts it, unless its time equals that of the last record
+out, in which case it leaves. Every other record leaves in order.
+
+These rules have limits. While the output stage holds no valid time, a port
+that joins far below the others holds them back as any present port does,
+for as long as the step. A join also discards records that were on the right
+scale, such as the old-scale records of a port that relocks after a step of
+master time back. After a step of master time forward, the ports that relock
+first wait for the other ports' next samples, which their FIFOs cover for
+3.44 us, and with samples further apart ``cap_ready`` falls until then.
 
 The bound reaches the merge at most 14 ``clk_core`` cycles after the local time
 ``E`` that it reflects.
@@ -561,7 +577,7 @@ next record is emitted without the check. Without this, a record that follows
 an idle period of more than 2^63 units (39 hours) would look early and be
 dropped, together with every record after it. ``IDLE_LIMIT`` must stay far below
 2^63 units and above the largest allowance. A value of 0 turns the order check
-off, so every record is emitted.
+off, so every record that is not discarded is emitted.
 
 Throughput
 ~~~~~~~~~~
@@ -790,8 +806,9 @@ The normalizer starts with ``LEAF_DEPTH`` = 4 credits and regains one for each
 the port is between its late check and its leaf, the normalizer does not send
 a newer bound: ``leaf_key`` then holds the last key sent.
 
-``leaf_discard`` may come with any of the transfers. The leaf then marks as
-discarded every record that it holds, and the record of the same transfer. The
+``leaf_discard`` may come with any of the transfers. The merge then marks as
+discarded every record of the port that it holds, in the leaf and in the
+nodes above it, and the record of the same transfer. The
 normalizer pulses it once when a port joins, and again with each record that
 it sends which was converted before the join. When a port joins,
 its first bound may be below the bound that it had before.

@@ -203,19 +203,23 @@ check in that gap is accepted without the check and sets ``A`` itself.
 A join also discards the records of the port that were converted before it.
 The skew FIFO counts the records that it holds when the join passes the late
 check, and the leaf port sends that many with ``leaf_discard``, after one
-``leaf_discard`` pulse of its own that marks the records already in the merge
-leaf. Discarded records leave the merge ahead of the others and are dropped
-and counted at the output stage, so the counters need no new path and the
-port's new records never wait behind records converted with the old offset.
+``leaf_discard`` pulse of its own that marks the port's records already in the
+merge, in its leaf and in the four nodes above it. Discarded records leave the
+merge ahead of the others and are dropped and counted at the output stage, so
+the counters need no new path and the port's new records never wait behind
+records converted with the old offset.
 
 The top returns the time of the last record out to every normalizer. In each
-bound slot the late check compares the port's bound with it, and a port whose
-bound is earlier is behind and sends ``leaf_absent``. The merge never sends a
-record later than a present port's bound, so only a join below what has gone
-out makes a port behind, and the merge then goes on without it instead of
-waiting until its bound catches up. This matters after a step of master time
-back, when the ports relock one by one: a port on the new scale would
-otherwise hold every port still on the old one.
+bound slot the late check compares the port's bound with it. A port whose
+bound lies more than its allowance plus ``RELOCK_LIMIT`` below it is behind:
+it sends ``leaf_absent``, and its records earlier than the last time out are
+dropped as late. The merge never sends a record later than a present port's
+bound, so only a join on another time scale makes a port behind, and the merge
+then goes on without it instead of waiting until its bound catches up. This
+matters after a step of master time back, when the ports relock one by one: a
+port on the new scale would otherwise hold every port still on the old one.
+The margin of ``RELOCK_LIMIT`` keeps a port whose records merely lag the
+others within its allowance from being taken as behind.
 
 A port that is disabled, not locked, or waiting for its configuration is
 absent. It drops and counts its records and sends ``leaf_absent`` to its leaf
@@ -285,11 +289,12 @@ that the RTL keeps:
   port repeats the last key that it sent. A bound sent past a waiting record
   made the leaf's key fall.
 * A join discards the records of the port that are still in the normalizer
-  or its leaf, and they leave ahead of every other record. Before this rule,
+  or the merge, and they leave ahead of every other record. Before this rule,
   records converted with the old offset stayed ahead of the port's new
   records, so a relock ahead and back held the port for the size of the step.
-* A port whose bound is below the last record out is absent at its leaf.
-  Only its own records below that time may be dropped, at the output stage.
+* A port that is behind is absent at its leaf, and its records below the
+  last record out are dropped as late, so none of them is upstream of its
+  leaf while it sends ``leaf_absent``.
   The exact rule is in *Interface*, section "Bounds and the late check".
 
 What the models leave out is listed in *Merge models*, section "What the
