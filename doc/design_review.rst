@@ -6,7 +6,7 @@ before any design work began. The review worked concrete cases through it step
 by step, recomputed its area, pin counts and timing budgets across boundaries
 and corners, checked the clock and power plans and the design's own hazards,
 and kept only faults that it could show with a failing case. Findings R11 to
-R13 came from a second reading of the corrected specification. Every fix below
+R14 came from a second reading of the corrected specification. Every fix below
 is part of the design, and no requirement was eased.
 
 Later work found further faults, each with a failing case of its own. The
@@ -17,9 +17,9 @@ route found L3, and the top's routed timing found L4. Each changed the design or
 through the same review.
 
 The review did not cover the node loop and the multiply-add at gate level, the
-SLVT share, the counter widths, split AHB-Lite reads of 64-bit values, the
-range of the servo gains, or the skew FIFO's depth against the latency
-allowance. The IR split and the ECO's 10% cap had only rough checks.
+SLVT share, the counter widths, split AHB-Lite reads of 64-bit values, or the
+range of the servo gains. The IR split and the ECO's 10% cap had only rough
+checks.
 
 Tests are runs of the top-level testbench, named by their ``+test=`` argument
 and followed by the step of the run that covers the case. Layout checks are
@@ -167,6 +167,15 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
      - The hardware also caps a backward step at 2^20 units (16 ns), below
        the shortest record spacing of a 25GbE port.
      - ``servo``: backward steps at the 25GbE record spacing
+   * - R14. A large allowance fills the FIFOs
+     - The merge holds every port for the largest allowance. With 4.1 us
+       (``ALLOWANCE`` = 0x1000_0000) on one port, every port at line
+       rate fills its 128-record FIFO, ``cap_ready`` falls, and records held
+       at the pins can become late and be dropped.
+     - serious
+     - ``ALLOWANCE[k]`` plus the arrival skew between ports must stay below
+       3.44 us (128 records at line rate), a limit stated with the register.
+     - ``merge``: every FIFO full behind a port with a long allowance
    * - M1. ``LEAF_DEPTH`` equal to the credit loop
      - Any stage on the leaf or credit path makes one port alone supply 4
        records in 5 cycles.

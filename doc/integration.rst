@@ -52,11 +52,14 @@ macro with a 10% derate, so those figures are estimates. The partitions'
 abstracts come with their port budgets, which are given in *Specification*,
 section "Partition port budgets".
 
-At present the flows stop after placement. The partitions' LEF abstracts and
-their Liberty models at SS, TT and FF are written from the placed databases,
-and the top is placed on them. GDS, SPEF, the routed databases and the top's
-own views come with routing, and until then every timing figure of the block
-is an estimate.
+Every level is routed. For the normalizer, the merge and both revisions of
+the top, ``make final-LEVEL`` builds the routed database, the GDS, the
+netlist with scan, the SPEF from the kit's extraction rules and the final
+timing reports of both modes (LEVEL is ``normalizer``, ``merge``,
+``aggregator`` or ``aggregator-eco``). The targets ``views-normalizer`` and
+``views-merge`` write each partition's LEF abstract and its Liberty models at
+SS, TT and FF from its routed database, and the top is built on them. The
+top's own LEF abstract and Liberty models are not built yet.
 
 Pins
 ----

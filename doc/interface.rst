@@ -45,8 +45,9 @@ Clocks and resets
      - AHB-Lite reset, active low
      - synchronous to ``hclk``, used directly as a synchronous reset
 
-In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz. In the
-``func`` mode ``scan_en`` is 0.
+In the ``func`` mode ``scan_en`` is 0, and each clock may run at any frequency
+up to its rated one, in any ratio to the other. In the ``shift`` mode
+``scan_en`` is 1 and both clocks run at 100 MHz.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -58,11 +59,11 @@ Minimum reset lengths
      - Minimum assertion
      - Reason
    * - ``rst_core_n``
-     - 24 ``clk_core`` cycles (25.6 ns, ten ``hclk`` cycles)
+     - 24 ``clk_core`` cycles and 10 ``hclk`` cycles, whichever is longer
      - two synchronizer stages and three reset pipeline stages in each level,
        and the register file's synchronizer on ``hclk``
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 2 ``clk_core`` cycles, whichever is longer
      - the core domain samples it through a two-flop synchronizer
 
 A shorter assertion has no defined outcome. Both resets may be asserted at any
@@ -85,9 +86,11 @@ snapshot. ``STATUS.CORE_READY`` is 0 while the core waits for its configuration.
 A reset of ``hresetn`` alone returns every register to its reset value and
 clears the snapshot copies. The core domain sees that reset through a
 synchronizer. It then drops the configuration that it holds: every port
-becomes absent and not ready (``cap_ready`` low), records in the skew FIFOs
-and in the merge still drain to ``out_*``, and sync samples are ignored. After
-``hresetn`` ends, the register file sends the reset values of the
+becomes absent and not ready, records in the skew FIFOs and in the merge
+still drain to ``out_*``, and sync samples are ignored. ``cap_ready`` is low
+within 7 ``clk_core`` cycles of the first ``hclk`` edge that samples
+``hresetn`` low. The core's counters keep their values and go on counting.
+After ``hresetn`` ends, the register file sends the reset values of the
 configuration, and the ports resume with them. A record accepted before the
 configuration was dropped is either emitted or counted as dropped, never lost
 without a count.
@@ -195,10 +198,12 @@ A record is transferred on port k in a cycle in which ``cap_valid[k]`` and
 ``cap_ready[k]`` are both 1. ``cap_ready`` is registered and does not depend on
 ``cap_valid`` in the same cycle. ``cap_valid`` may be held high with a record
 waiting, and the record may change while ``cap_ready`` is low. Each port can
-transfer a record in every cycle for short bursts; its sustained rate is
-limited by the normalizer's shared slots (two in every six cycles for the four
-ports of one normalizer, less the servo's share), which is above four ports at
-line rate (148.8 M records/s for each normalizer).
+transfer a record in every cycle for short bursts, and from idle a port takes
+two records in consecutive cycles. Its sustained rate is limited by the
+normalizer's shared slots (two in every six cycles for the four ports of one
+normalizer, less the servo's share), which is above four ports at line rate
+(148.8 M records/s for each normalizer). One port alone can take both shared
+slots.
 
 Every transferred record is counted once: as accepted (it will be emitted,
 unless the output stage drops it), as late, or as absent.
@@ -212,17 +217,23 @@ instant. Samples are never back-pressured. Each normalizer keeps one pending
 sample for each of its ports. A new sample for a port whose previous sample is
 still pending replaces it, and the replaced one is counted in
 ``SYNC_DROPPED``. Pending samples are served in turn (port 0 to 3 of each
-normalizer, round robin), and each served sample is counted in
-``SYNC_TAKEN``. Samples that arrive while the core has no configuration are
-ignored and not counted.
+normalizer, round robin). Each sample is counted in ``SYNC_TAKEN`` as the
+servo takes it, so a sample that the servo holds when the configuration is
+dropped is counted. Samples that arrive while the core has no configuration
+are ignored and not counted. A sample for a disabled port is served and
+counted. It sets the offset and anchor as a lock does, but the port stays
+unlocked until the servo serves a sample of it while it is enabled.
 
 Merged records
 ~~~~~~~~~~~~~~
 
 ``out_valid`` is 1 for one cycle with each merged record. Records leave in
-order of common time and, for equal times, of port number. Between any two
-records that leave, the later one is never earlier than the one before. The
-outputs hold their last values while ``out_valid`` is 0.
+order of common time and, for equal times, of port number. The only exception
+is a record of a port that has just joined or stopped being behind, whose time
+equals that of the last record out. It leaves after that record whatever its
+port (see "Bounds and the late check"). Between any two records that leave,
+the later one is never earlier than the one before. The outputs hold their
+last values while ``out_valid`` is 0.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -299,7 +310,9 @@ are ignored on write. RW registers read back the last value written.
        flight or, with none in flight, until the core is out of reset.
        Bit 2 ``SNAPSHOT_BUSY``. Bit 3 ``CORE_READY``: the core holds a
        configuration and is out of reset, and no transfer is in flight or
-       pending
+       pending. A ``STATUS`` read whose address phase is in or after a
+       configuration write's data phase shows ``CFG_BUSY`` or
+       ``CFG_PENDING`` until that write is in use.
    * - 0x010
      - ``KP``
      - RW
@@ -330,12 +343,13 @@ are ignored on write. RW registers read back the last value written.
      - ``STEP_LIMIT``
      - RW
      - 0x0010_0000
-     - largest backward servo step, in time units (see below)
+     - largest backward servo step, unsigned, in time units (see below)
    * - 0x028
      - ``RELOCK_LIMIT``
      - RW
      - 0x0400_0000
-     - an error ``e`` with ``|e|`` above this value relocks the port
+     - unsigned: an error ``e`` with ``|e|`` above this value relocks the
+       port
    * - 0x02C
      - ``PORT_ENABLE``
      - RW
@@ -356,7 +370,9 @@ are ignored on write. RW registers read back the last value written.
      - ``ALLOWANCE[k]``, k = 0 to 15
      - RW
      - 0x0100_0000
-     - port k's latency allowance, in time units (256 ns at reset)
+     - port k's latency allowance, in time units (256 ns at reset).
+       ``ALLOWANCE[k]`` plus the arrival skew between ports must stay below
+       3.44 us (128 records at line rate).
    * - 0x100 + 4k
      - ``ACCEPTED[k]``
      - RO
@@ -421,8 +437,9 @@ the same ``clk_core`` cycle.
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The registers from 0x010 to 0x07C form the configuration. A write to any of
-them, or the end of either reset, marks the configuration as changed. When it
+The registers from 0x010 to 0x07C form the configuration. Any word write from
+0x010 to 0x07C, the unused words included, or the end of either reset, marks
+the configuration as changed. When it
 is changed and no transfer is in flight, the register file copies the whole
 configuration into a send buffer and starts a transfer by a four-phase
 request and acknowledge handshake. The core domain takes the whole buffer in
@@ -440,15 +457,19 @@ Snapshot
 ~~~~~~~~
 
 Writing ``CONTROL.SNAPSHOT`` starts a snapshot: the core domain copies every
-counter and the selected port's servo state in one cycle, at most 10
-``clk_core`` cycles after the ``hclk`` edge that ends the write's data phase,
-and the register file copies them into the readable registers.
-``STATUS.SNAPSHOT_BUSY`` is 1 from the write until the copies are readable. A snapshot request while one is
-busy is ignored. A snapshot started while the core is in reset, or before the
-core holds a configuration, returns the values of that moment (zeros in
-reset). ``STATUS_PORT`` and ``IDLE_LIMIT`` take effect when the core takes the
-send buffer, 31 ``clk_core`` cycles before the normalizers apply the rest of
-the same transfer.
+counter and the selected port's servo state in one cycle, at most one ``hclk``
+cycle plus 5 ``clk_core`` cycles after the ``hclk`` edge that ends the write's
+data phase, and the register file copies them into the readable registers.
+``STATUS.SNAPSHOT_BUSY`` is 1 from the write until the copies are readable and
+the handshake has ended, at most 6 ``hclk`` cycles plus 14 ``clk_core``
+cycles after the ``hclk`` edge that ends the write's data phase. A snapshot
+request while one is busy is ignored. A snapshot started while the core is in
+reset, or before the core holds a configuration, returns the values of that
+moment (zeros in reset). A snapshot cut by a core reset returns either the
+values taken before the reset or zeros, never a mix. ``STATUS_PORT`` and
+``IDLE_LIMIT`` take effect when the core takes the send buffer, 31
+``clk_core`` cycles before the normalizers apply the rest of the same
+transfer.
 
 Conversion and servo
 --------------------
@@ -491,17 +512,19 @@ Local-time estimate
 Each port keeps ``E`` and ``P`` with 32 fraction bits, and the step ``S``.
 While the port is not locked, ``S`` follows ``LOCAL_STEP``. In every cycle
 ``E`` and ``P`` advance by ``S``. An accepted record whose local timestamp
-``t`` is later than ``E`` raises ``E`` to ``t``. A sample sets ``E = L`` in the
-cycle that it reaches the normalizer, not when the servo serves it, so a
-sample that waits behind another port's does not hold the bound back.
+``t`` is later than ``E`` raises ``E`` to ``t``. A sample sets ``E = L`` as it
+reaches the normalizer, at the third ``clk_core`` edge after the edge that
+samples ``sync_valid``, not when the servo serves it, so a sample that waits
+behind another port's does not hold the bound back.
 
-The trim also starts as the sample arrives. The sample takes
-``d = L - P`` (integer part, signed) and restarts ``P`` from ``L``. When the
+The trim also starts as the sample arrives. At the same edge the sample
+takes ``d = L - P`` (integer part, signed) and restarts ``P`` from ``L``, so
+``P`` is ``L + S`` after that edge. When the
 servo serves the sample of a locked port, it sets
 ``S = S + (d << 32) >>> TRIM_SHIFT`` (in fraction units). A sample that
 replaces a pending one adds its ``d`` to the replaced one's, so no interval is
-lost. The sample that locks a port leaves ``S`` alone. Records never change
-``P``, so busy ports do not bias their step.
+lost. A sample that locks or relocks a port leaves ``S`` alone. Records never
+change ``P``, so busy ports do not bias their step.
 
 Bounds and the late check
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,7 +585,11 @@ first wait for the other ports' next samples, which their FIFOs cover for
 3.44 us, and with samples further apart ``cap_ready`` falls until then.
 
 The bound reaches the merge at most 14 ``clk_core`` cycles after the local time
-``E`` that it reflects.
+``E`` that it reflects. A record on ``leaf_*`` in cycle n is on ``out_*`` in
+cycle n + 7 at the earliest: one cycle each for its merge leaf, the three
+levels of nodes, the root register and the output stage's two registers. A
+record held back by another port's bound is on ``out_*`` 7 cycles after the
+bound that frees it is on ``leaf_*``, unless other records leave ahead of it.
 
 Output stage
 ~~~~~~~~~~~~
@@ -733,7 +760,10 @@ next cycle. ``status_data`` is a register that shows the held word named by
 merge
 ~~~~~
 
-One copy, ``u_merge``. Leaf k serves port k.
+One copy, ``u_merge``. Leaf k serves port k. After ``rst_core_n`` rises, the
+merge takes leaf transfers from the sixth ``clk_core`` edge on, or from the
+seventh when the rise comes too close before the first edge to be sampled by
+it.
 
 .. list-table::
    :header-rows: 1
