@@ -30,13 +30,13 @@ Levels
      - Signal layers
    * - ``aggregator``
      - 1
-     - 512.352 x 238.95
+     - 512.352 x 244.89
      - none of its own
      - channels at most 12 um wide
      - M1 to M7, only M7 over the partitions
    * - ``normalizer``
      - ``u_normalizer_0`` to ``u_normalizer_3``
-     - 119.232 x 177.66
+     - 119.232 x 183.6
      - 8 ``fakeregfile_128x64``
      - 52%
      - M1 to M6
@@ -558,12 +558,17 @@ synthesis*.
    * - core at 52%
      - 20,963
 
-The core is 118.368 um wide, so it needs 177.1 um of height, rounded up to 656
-rows (177.12 um). With the core inset of 0.432 um at the sides and one row
-above and below, the outline is 119.232 x 177.66 um. The RTL of commit
-3ee0b2c gives 51,915 cells and 6,831 um2 of standard cells, within 1% of
-these figures. It placed at 46% utilization, which leaves room for the tree
-and repair.
+The core is 118.368 um wide, so it needed 177.1 um of height, rounded up to
+656 rows (177.12 um). The RTL of commit 3ee0b2c gave 51,915 cells and 6,831
+um2 of standard cells, within 1% of these figures. Later RTL grew to 7,305
+um2 at synthesis, and the routed normalizer of the clean rebuild on commit
+ebad3f4 came to 52.1% (10,923 um2 of cells and macros), over the target. The
+join discard and the behind test then added about 1.9% of standard-cell area
+at synthesis. With the same growth to routing, about 11,170 um2 need 21,480
+um2 of core at 52%, or 181.5 um of height. The core therefore takes 678 rows
+(183.06 um), which leaves about 1% for hold repair, and with the core inset
+of 0.432 um at the sides and one row above and below, the outline is 119.232
+x 183.6 um.
 
 The merge's cell count is 1.7 times its estimate, but its standard-cell area
 is only 6% over, since its flops, which take most of that area, came in 9%
@@ -632,9 +637,9 @@ strip along the north edge, which holds the capture ports' buffers. Every
 figure is a whole number of 0.27 um rows.
 
 * die width = 4 x 119.232 + 3 x 10.368 + 2 x (1.62 + 0.54) = 512.352 um,
-* die height = 11.88 + 29.43 + 11.88 + 177.66 + 8.1 = 238.95 um.
+* die height = 11.88 + 29.43 + 11.88 + 183.6 + 8.1 = 244.89 um.
 
-The die is 512.352 x 238.95 um (0.122 mm2), 2.14 times as wide as it is tall.
+The die is 512.352 x 244.89 um (0.125 mm2), 2.09 times as wide as it is tall.
 An exact ratio of 2 would need 256 um of height, which could only go into
 empty rows or into a channel wider than 12 um, so the die keeps the height
 that its partitions set. The 10.368 um gaps between the normalizers hold rows
@@ -648,10 +653,10 @@ middle and south channels.
      - Size (um)
      - Place
    * - die
-     - 512.352 x 238.95
+     - 512.352 x 244.89
      -
    * - each normalizer
-     - 119.232 x 177.66
+     - 119.232 x 183.6
      - a row along the north edge at y = 53.19 um with 10.368 um gaps,
        ``u_normalizer_0`` at the west
    * - middle channel

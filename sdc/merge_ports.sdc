@@ -24,14 +24,14 @@ set input_min 53
 # period outside covers the normalizer's 30% and the wire. The rest goes to the slot clock gates' enables
 # behind leaf_valid, whose clock pins run about 170 ps ahead of their registers.
 set leaf_input_max [expr {0.50 * $period}]
-set leaf_in [get_ports {leaf_valid[*] leaf_absent[*] leaf_key[*] leaf_descriptor[*]}]
+set leaf_in [get_ports {leaf_valid[*] leaf_absent[*] leaf_discard[*] leaf_key[*] leaf_descriptor[*]}]
 set_input_delay {*}$outside -max $leaf_input_max $leaf_in
 set_input_delay {*}$outside -min $input_min $leaf_in
 set_output_delay {*}$outside -max $data_max [get_ports {leaf_credit[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {leaf_credit[*]}]
 
 # Merged records
-set merged_out [get_ports {merged_valid merged_port[*] merged_timestamp[*] merged_descriptor[*]}]
+set merged_out [get_ports {merged_valid merged_discarded merged_port[*] merged_timestamp[*] merged_descriptor[*]}]
 set_output_delay {*}$outside -max $data_max $merged_out
 set_output_delay {*}$outside -min 0 $merged_out
 

@@ -43,13 +43,18 @@ set sync_in [get_ports {sync_valid sync_port[*] sync_local_time[*] sync_master_t
 set_input_delay {*}$outside -max $data_max $sync_in
 set_input_delay {*}$outside -min $input_min $sync_in
 
+# Last record out
+set merged_in [get_ports {merged_time[*] merged_time_valid}]
+set_input_delay {*}$outside -max $data_max $merged_in
+set_input_delay {*}$outside -min $input_min $merged_in
+
 # Configuration
 set config_in [get_ports {cfg_valid cfg_clear cfg_write cfg_address[*] cfg_data[*]}]
 set_input_delay {*}$outside -max $data_max $config_in
 set_input_delay {*}$outside -min $input_min $config_in
 
 # Leaf interface
-set leaf_out [get_ports {leaf_valid[*] leaf_absent[*] leaf_key[*] leaf_descriptor[*]}]
+set leaf_out [get_ports {leaf_valid[*] leaf_absent[*] leaf_discard[*] leaf_key[*] leaf_descriptor[*]}]
 set_output_delay {*}$outside -max $data_max $leaf_out
 set_output_delay {*}$outside -min 0 $leaf_out
 set_input_delay {*}$outside -max $data_max [get_ports {leaf_credit[*]}]

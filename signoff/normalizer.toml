@@ -52,12 +52,12 @@ modes = ["shift"]
 input_ns = [-0.035, 5.5]
 
 [[timing.port]]
-name = ["sync_*", "cfg_*", "leaf_credit*", "status_port*", "status_capture", "status_word*"]
+name = ["sync_*", "merged_time*", "cfg_*", "leaf_credit*", "status_port*", "status_capture", "status_word*"]
 modes = ["func"]
 input_ns = [0.053, 0.74667]
 
 [[timing.port]]
-name = ["sync_*", "cfg_*", "leaf_credit*", "status_port*", "status_capture", "status_word*"]
+name = ["sync_*", "merged_time*", "cfg_*", "leaf_credit*", "status_port*", "status_capture", "status_word*"]
 modes = ["shift"]
 input_ns = [0.053, 7.0]
 

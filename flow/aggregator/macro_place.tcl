@@ -17,8 +17,8 @@ proc leaf_pin_x {master ports} {
     set sum 0.0
     set count 0
     foreach mterm [$master getMTerms] {
-        if {![regexp {^leaf_(valid|absent|credit|key|descriptor)\[(\d+)\]$} [$mterm getName] -> field bit]} continue
-        set width [dict get {valid 1 absent 1 credit 1 key 64 descriptor 48} $field]
+        if {![regexp {^leaf_(valid|absent|discard|credit|key|descriptor)\[(\d+)\]$} [$mterm getName] -> field bit]} continue
+        set width [dict get {valid 1 absent 1 discard 1 credit 1 key 64 descriptor 48} $field]
         if {[expr {$bit / $width}] ni $ports} continue
         set box [$mterm getBBox]
         set sum [expr {$sum + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]

@@ -10,7 +10,7 @@ namespace eval geometry {
 
     # Normalizer outline and columns
     variable normalizer_width 119.232
-    variable normalizer_height 177.66
+    variable normalizer_height 183.6
     variable column_width [expr {$normalizer_width / 4}]
 
     # Merge outline, as wide as the normalizer row
@@ -48,7 +48,7 @@ namespace eval geometry {
     # Leaf pins: two tracks apart, from this far into each column
     variable leaf_start 0.5
     variable leaf_spacing 0.096
-    variable pins_per_leaf 115
+    variable pins_per_leaf 116
 
     proc outline {level} {
         variable normalizer_width
@@ -167,7 +167,7 @@ namespace eval geometry {
 
     # Pins of one leaf in slot order
     proc leaf_pins {index} {
-        set pins [list "leaf_valid\[$index\]" "leaf_absent\[$index\]" "leaf_credit\[$index\]"]
+        set pins [list "leaf_valid\[$index\]" "leaf_absent\[$index\]" "leaf_discard\[$index\]" "leaf_credit\[$index\]"]
         for {set bit 0} {$bit < 64} {incr bit} { lappend pins "leaf_key\[[expr {64 * $index + $bit}]\]" }
         for {set bit 0} {$bit < 48} {incr bit} { lappend pins "leaf_descriptor\[[expr {48 * $index + $bit}]\]" }
         return $pins

@@ -18,7 +18,7 @@ put_pins_on clk_core [geometry::tracks M5 [expr {$width / 2}] [expr {$width / 2 
 
 # Merged records on the south edge, east half
 set names {}
-foreach name {merged_valid merged_port merged_timestamp merged_descriptor} {
+foreach name {merged_valid merged_discarded merged_port merged_timestamp merged_descriptor} {
     lappend names {*}[bits $block $name]
 }
 set from [expr {0.75 * $width + 4.0}]

@@ -44,9 +44,9 @@ lset windows 1 [lsearch -all -inline -not -exact [lindex $windows 1] $best]
 
 # Pins shared by all ports, spread evenly over the four windows
 set shared {}
-foreach name {sync_valid sync_port sync_local_time sync_master_time cfg_valid cfg_clear cfg_write cfg_address
-    cfg_data status_port status_capture status_word status_data status_locked event_sync_taken event_sync_dropped
-    scan_en rst_core_n} {
+foreach name {sync_valid sync_port sync_local_time sync_master_time merged_time_valid merged_time cfg_valid cfg_clear
+    cfg_write cfg_address cfg_data status_port status_capture status_word status_data status_locked event_sync_taken
+    event_sync_dropped scan_en rst_core_n} {
     lappend shared {*}[bits $block $name]
 }
 set share [expr {int(ceil([llength $shared] / 4.0))}]

@@ -217,6 +217,9 @@ module aggregator (
     wire [1023:0] leaf_key;
     wire [767:0]  leaf_descriptor;
     wire [15:0]   leaf_credit;
+    wire [15:0]   leaf_discard;
+    wire [63:0]   merged_time;
+    wire          merged_time_valid;
     wire [15:0]   event_accepted;
     wire [15:0]   event_late;
     wire [15:0]   event_absent;
@@ -230,6 +233,7 @@ module aggregator (
     wire [3:0]    merged_port;
     wire [63:0]   merged_timestamp;
     wire [47:0]   merged_descriptor;
+    wire          merged_discarded;
 
     // Normalizer 0, ports 0 to 3
     normalizer u_normalizer_0 (
@@ -253,6 +257,9 @@ module aggregator (
         .leaf_key           (leaf_key[255:0]),
         .leaf_descriptor    (leaf_descriptor[191:0]),
         .leaf_credit        (leaf_credit[3:0]),
+        .leaf_discard       (leaf_discard[3:0]),
+        .merged_time        (merged_time),
+        .merged_time_valid  (merged_time_valid),
         .event_accepted     (event_accepted[3:0]),
         .event_late         (event_late[3:0]),
         .event_absent       (event_absent[3:0]),
@@ -290,6 +297,9 @@ module aggregator (
         .leaf_key           (leaf_key[511:256]),
         .leaf_descriptor    (leaf_descriptor[383:192]),
         .leaf_credit        (leaf_credit[7:4]),
+        .leaf_discard       (leaf_discard[7:4]),
+        .merged_time        (merged_time),
+        .merged_time_valid  (merged_time_valid),
         .event_accepted     (event_accepted[7:4]),
         .event_late         (event_late[7:4]),
         .event_absent       (event_absent[7:4]),
@@ -327,6 +337,9 @@ module aggregator (
         .leaf_key           (leaf_key[767:512]),
         .leaf_descriptor    (leaf_descriptor[575:384]),
         .leaf_credit        (leaf_credit[11:8]),
+        .leaf_discard       (leaf_discard[11:8]),
+        .merged_time        (merged_time),
+        .merged_time_valid  (merged_time_valid),
         .event_accepted     (event_accepted[11:8]),
         .event_late         (event_late[11:8]),
         .event_absent       (event_absent[11:8]),
@@ -364,6 +377,9 @@ module aggregator (
         .leaf_key           (leaf_key[1023:768]),
         .leaf_descriptor    (leaf_descriptor[767:576]),
         .leaf_credit        (leaf_credit[15:12]),
+        .leaf_discard       (leaf_discard[15:12]),
+        .merged_time        (merged_time),
+        .merged_time_valid  (merged_time_valid),
         .event_accepted     (event_accepted[15:12]),
         .event_late         (event_late[15:12]),
         .event_absent       (event_absent[15:12]),
@@ -388,10 +404,12 @@ module aggregator (
         .leaf_key          (leaf_key),
         .leaf_descriptor   (leaf_descriptor),
         .leaf_credit       (leaf_credit),
+        .leaf_discard      (leaf_discard),
         .merged_valid      (merged_valid),
         .merged_port       (merged_port),
         .merged_timestamp  (merged_timestamp),
         .merged_descriptor (merged_descriptor),
+        .merged_discarded  (merged_discarded),
         .scan_en           (scan_en),
         .scan_in           (scan_in[19:16]),
         .scan_out          (scan_out[19:16])
@@ -399,6 +417,7 @@ module aggregator (
 
     // Output stage
     wire record_dropped;
+    wire order_armed;
 
     aggregator_output_stage u_output_stage (
         .clk_core          (clk_core),
@@ -407,12 +426,24 @@ module aggregator (
         .merged_port       (merged_port),
         .merged_timestamp  (merged_timestamp),
         .merged_descriptor (merged_descriptor),
+        .merged_discarded  (merged_discarded),
         .idle_limit        (idle_limit),
         .out_valid         (out_valid),
         .out_port          (out_port),
         .out_timestamp     (out_timestamp),
         .out_descriptor    (out_descriptor),
-        .record_dropped    (record_dropped)
+        .record_dropped    (record_dropped),
+        .order_armed       (order_armed)
+    );
+
+    // Return the last time out to the normalizers
+    aggregator_time_relay u_time_relay (
+        .clk_core          (clk_core),
+        .core_reset        (core_reset),
+        .stored_time       (out_timestamp),
+        .stored_time_valid (order_armed),
+        .merged_time       (merged_time),
+        .merged_time_valid (merged_time_valid)
     );
 
     // Counters

@@ -63,8 +63,19 @@ module aggregator_snapshot_capture (
     end
 
     // Select one normalizer's status
-    wire [31:0] selected_data   = status_data[32*status_select +: 32];
-    wire        selected_locked = status_locked[status_select];
+    // Keep the select of the cycle that sends status_capture, which is the
+    // cycle whose local port the normalizers hold, so a STATUS_PORT change
+    // during the collection cannot mix two ports.
+    reg [1:0] held_select;
+
+    always @(posedge clk_core) begin
+        if (status_capture) begin
+            held_select <= status_select;
+        end
+    end
+
+    wire [31:0] selected_data   = status_data[32*held_select +: 32];
+    wire        selected_locked = status_locked[held_select];
 
     // Counter bank
     wire counter_clock;

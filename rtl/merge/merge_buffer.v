@@ -2,19 +2,23 @@
 
 module merge_buffer #(
     parameter DEPTH = 2,
-    parameter WIDTH = 112
+    parameter WIDTH = 112,
+    parameter PORT_BITS = 0
 ) (
-    input  wire             clk,
-    input  wire             rst,
-    input  wire             scan_en,
-    input  wire             push,
-    input  wire             incoming_absent,
-    input  wire [WIDTH-1:0] incoming_entry,
-    input  wire             pop,
-    output wire             head_valid,
-    output wire             head_absent,
-    output wire [WIDTH-1:0] head_entry,
-    output wire             full
+    input  wire                      clk,
+    input  wire                      rst,
+    input  wire                      scan_en,
+    input  wire                      push,
+    input  wire                      incoming_absent,
+    input  wire [WIDTH-1:0]          incoming_entry,
+    input  wire                      incoming_discarded,
+    input  wire [(1<<PORT_BITS)-1:0] discard,
+    input  wire                      pop,
+    output wire                      head_valid,
+    output wire                      head_absent,
+    output wire [WIDTH-1:0]          head_entry,
+    output wire                      head_discarded,
+    output wire                      full
 );
 
     reg [DEPTH-1:0] occupied;
@@ -26,8 +30,11 @@ module merge_buffer #(
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : slot
             reg  [WIDTH-1:0] value;
+            reg              discarded;
             wire             load;
             wire             gated_clk;
+            wire             hit;
+            wire             loaded_mark;
 
             // Load on a shift, into the first free slot, or while the head is empty
             if (i == 0) begin : head
@@ -51,6 +58,34 @@ module merge_buffer #(
             end else begin : inner
                 always @(posedge gated_clk) begin
                     value <= occupied[i+1] ? slot[i+1].value : incoming_entry;
+                end
+            end
+
+            // Select the discard of the slot's own port
+            if (PORT_BITS == 0) begin : single
+                assign hit = discard[0];
+            end else begin : ported
+                assign hit = discard[value[WIDTH-1 -: PORT_BITS]];
+            end
+
+            // Carry the mark with the entry that the slot loads
+            if (i == DEPTH - 1) begin : last_mark
+                assign loaded_mark = incoming_discarded;
+            end else begin : inner_mark
+                assign loaded_mark = occupied[i+1] ? (slot[i+1].discarded | slot[i+1].hit) : incoming_discarded;
+            end
+
+            // Mark the slot's record as discarded
+            // The mark sits in an ungated flop beside the gated entry, because a
+            // discard must reach slots whose clock gates are off. A mark left
+            // in an empty slot is replaced when the slot is loaded.
+            always @(posedge clk) begin
+                if (rst) begin
+                    discarded <= 1'b0;
+                end else if (load) begin
+                    discarded <= loaded_mark;
+                end else if (hit) begin
+                    discarded <= 1'b1;
                 end
             end
         end
@@ -79,6 +114,7 @@ module merge_buffer #(
     assign head_valid = occupied[0];
     assign head_absent = absent;
     assign head_entry = slot[0].value;
+    assign head_discarded = occupied[0] & slot[0].discarded;
     assign full = occupied[DEPTH-1];
 
 endmodule

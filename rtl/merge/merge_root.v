@@ -6,16 +6,18 @@ module merge_root (
     input  wire         scan_en,
     input  wire         left_valid,
     input  wire         left_absent,
-    input  wire [114:0] left_entry,
+    input  wire [115:0] left_entry,
     output wire         left_pop,
     input  wire         right_valid,
     input  wire         right_absent,
-    input  wire [114:0] right_entry,
+    input  wire [115:0] right_entry,
     output wire         right_pop,
+    input  wire [15:0]  discard,
     output reg          merged_valid,
     output reg  [3:0]   merged_port,
     output reg  [63:0]  merged_timestamp,
-    output reg  [47:0]  merged_descriptor
+    output reg  [47:0]  merged_descriptor,
+    output reg          merged_discarded
 );
 
     wire right_wins;
@@ -24,11 +26,13 @@ module merge_root (
 
     // Compare the level-3 keys
     merge_compare u_compare (
-        .left_absent  (left_absent),
-        .left_time    (left_entry[63:0]),
-        .right_absent (right_absent),
-        .right_time   (right_entry[63:0]),
-        .right_wins   (right_wins)
+        .left_discarded  (left_valid & left_entry[64]),
+        .left_absent     (left_absent),
+        .left_time       (left_entry[63:0]),
+        .right_discarded (right_valid & right_entry[64]),
+        .right_absent    (right_absent),
+        .right_time      (right_entry[63:0]),
+        .right_wins      (right_wins)
     );
 
     // Take the winner in every cycle that it is a record, since the output has no ready
@@ -44,6 +48,12 @@ module merge_root (
         end
     end
 
+    // Mark a record that leaves level 3 in the cycle of its port's discard
+    wire [7:0] left_discard = discard[7:0];
+    wire [7:0] right_discard = discard[15:8];
+    wire       left_marked = left_entry[64] | left_discard[left_entry[115:113]];
+    wire       right_marked = right_entry[64] | right_discard[right_entry[115:113]];
+
     // Hold the last record while no new one leaves
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -53,7 +63,8 @@ module merge_root (
     );
 
     always @(posedge gated_clk) begin
-        {merged_port, merged_descriptor, merged_timestamp} <= {right_wins, right_wins ? right_entry : left_entry};
+        {merged_port, merged_descriptor, merged_timestamp} <= {right_wins, right_wins ? {right_entry[115:65], right_entry[63:0]} : {left_entry[115:65], left_entry[63:0]}};
+        merged_discarded <= right_wins ? right_marked : left_marked;
     end
 
 endmodule

@@ -21,6 +21,9 @@ module normalizer (
     output wire [255:0] leaf_key,
     output wire [191:0] leaf_descriptor,
     input  wire [3:0]   leaf_credit,
+    output wire [3:0]   leaf_discard,
+    input  wire [63:0]  merged_time,
+    input  wire         merged_time_valid,
     output wire [3:0]   event_accepted,
     output wire [3:0]   event_late,
     output wire [3:0]   event_absent,
@@ -155,12 +158,14 @@ module normalizer (
         relock_limit <= cfg_relock_limit_in;
     end
 
-    // Register the sync sample, the credits and the status select
+    // Register the sync sample, the credits, the time out and the status select
     reg        sync_valid_in;
     reg [1:0]  sync_port_in;
     reg [63:0] sync_local_in;
     reg [63:0] sync_master_in;
     reg [3:0]  leaf_credit_in;
+    reg [63:0] merged_time_in;
+    reg        merged_time_valid_in;
     reg [1:0]  status_port_in;
     reg        status_capture_in;
     reg [2:0]  status_word_in;
@@ -169,16 +174,19 @@ module normalizer (
         if (rst) begin
             sync_valid_in <= 1'b0;
             leaf_credit_in <= 4'd0;
+            merged_time_valid_in <= 1'b0;
             status_capture_in <= 1'b0;
         end else begin
             sync_valid_in <= sync_valid;
             leaf_credit_in <= leaf_credit;
+            merged_time_valid_in <= merged_time_valid;
             status_capture_in <= status_capture;
         end
         status_word_in <= status_word;
         sync_port_in <= sync_port;
         sync_local_in <= sync_local_time;
         sync_master_in <= sync_master_time;
+        merged_time_in <= merged_time;
         status_port_in <= status_port;
     end
 
@@ -206,6 +214,8 @@ module normalizer (
     wire [3:0]   bound_valid;
     wire [63:0]  raise_time;
     wire [3:0]   record_pending;
+    wire [3:0]   mark_stale;
+    wire [3:0]   behind;
 
     wire [3:0] taking_part = {4{configured}} & port_enable & locked;
     wire [3:0] record_resolved = accepted | late | absent;
@@ -373,6 +383,10 @@ module normalizer (
         .result_local      (result_local),
         .result_descriptor (result_descriptor),
         .holds_records     (holds_records),
+        .merged_time       (merged_time_in),
+        .merged_time_valid (merged_time_valid_in),
+        .allowance         (allowance),
+        .relock_limit      (relock_limit),
         .write_record      (write_record),
         .accepted          (accepted),
         .late              (late),
@@ -380,7 +394,9 @@ module normalizer (
         .bound             (bound),
         .bound_valid       (bound_valid),
         .raise_time        (raise_time),
-        .record_pending    (record_pending)
+        .record_pending    (record_pending),
+        .mark_stale        (mark_stale),
+        .behind            (behind)
     );
 
     assign event_accepted = accepted;
@@ -393,6 +409,7 @@ module normalizer (
         for (q = 0; q < 4; q = q + 1) begin : leaf
             wire         head_valid;
             wire [111:0] head_record;
+            wire         head_stale;
             wire         head_pop;
 
             normalizer_skew_fifo u_skew_fifo (
@@ -401,27 +418,32 @@ module normalizer (
                 .scan_en       (scan_en),
                 .write_valid   (accepted[q]),
                 .write_record  (write_record),
+                .mark_stale    (mark_stale[q]),
                 .free_entries  (free_entries[8*q +: 8]),
                 .holds_records (holds_records[q]),
                 .head_valid    (head_valid),
                 .head_record   (head_record),
+                .head_stale    (head_stale),
                 .head_pop      (head_pop)
             );
 
             normalizer_leaf_port u_leaf_port (
                 .clk             (clk_core),
                 .rst             (rst),
-                .absent          (!bound_valid[q]),
+                .absent          (!bound_valid[q] | behind[q]),
                 .bound           (bound[64*q +: 64]),
                 .record_pending  (record_pending[q]),
+                .joined          (mark_stale[q]),
                 .head_valid      (head_valid),
                 .head_record     (head_record),
+                .head_stale      (head_stale),
                 .head_pop        (head_pop),
                 .credit_return   (leaf_credit_in[q]),
                 .leaf_valid      (leaf_valid[q]),
                 .leaf_absent     (leaf_absent[q]),
                 .leaf_key        (leaf_key[64*q +: 64]),
-                .leaf_descriptor (leaf_descriptor[48*q +: 48])
+                .leaf_descriptor (leaf_descriptor[48*q +: 48]),
+                .leaf_discard    (leaf_discard[q])
             );
         end
     endgenerate

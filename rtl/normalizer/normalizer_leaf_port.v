@@ -8,14 +8,17 @@ module normalizer_leaf_port #(
     input  wire         absent,
     input  wire [63:0]  bound,
     input  wire         record_pending,
+    input  wire         joined,
     input  wire         head_valid,
     input  wire [111:0] head_record,
+    input  wire         head_stale,
     output wire         head_pop,
     input  wire         credit_return,
     output reg          leaf_valid,
     output reg          leaf_absent,
     output reg  [63:0]  leaf_key,
-    output reg  [47:0]  leaf_descriptor
+    output reg  [47:0]  leaf_descriptor,
+    output reg          leaf_discard
 );
 
     localparam CREDIT_WIDTH = $clog2(LEAF_DEPTH + 1);
@@ -56,6 +59,15 @@ module normalizer_leaf_port #(
             end else if (!record_pending) begin
                 leaf_key <= bound;
             end
+        end
+    end
+
+    // Discard at a join and with each record from before it
+    always @(posedge clk) begin
+        if (rst) begin
+            leaf_discard <= 1'b0;
+        end else begin
+            leaf_discard <= joined | (send_record & head_stale);
         end
     end
 

@@ -6,10 +6,12 @@ module normalizer_skew_fifo (
     input  wire         scan_en,
     input  wire         write_valid,
     input  wire [111:0] write_record,
+    input  wire         mark_stale,
     output wire [7:0]   free_entries,
     output wire         holds_records,
     output wire         head_valid,
     output wire [111:0] head_record,
+    output wire         head_stale,
     input  wire         head_pop
 );
 
@@ -149,6 +151,21 @@ module normalizer_skew_fifo (
         end
     end
 
+    // Count the records written before the mark
+    // Stale records are the oldest, so they leave first and the count falls
+    // with each pop until the head is a record written after the mark.
+    reg [7:0] stale_count;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stale_count <= 8'd0;
+        end else if (mark_stale) begin
+            stale_count <= CAPACITY - free_count_next;
+        end else if (head_pop && stale_count != 8'd0) begin
+            stale_count <= stale_count - 8'd1;
+        end
+    end
+
     // Check the writer's flow control
     // A write with no free entry would also land on the SRAM word being read.
     always @(posedge clk) begin
@@ -161,5 +178,6 @@ module normalizer_skew_fifo (
     assign holds_records = holding;
     assign head_valid = slot0_valid;
     assign head_record = slot0_record;
+    assign head_stale = stale_count != 8'd0;
 
 endmodule

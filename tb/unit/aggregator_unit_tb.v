@@ -118,6 +118,7 @@ module aggregator_unit_tb;
         force dut.merged_port = merged_port;
         force dut.merged_timestamp = merged_timestamp;
         force dut.merged_descriptor = merged_descriptor;
+        force dut.merged_discarded = 1'b0;
         force dut.event_accepted = event_accepted;
         force dut.event_late = event_late;
         force dut.event_absent = event_absent;

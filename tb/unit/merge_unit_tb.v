@@ -23,6 +23,7 @@ module merge_unit_tb;
     wire [3:0]    merged_port;
     wire [63:0]   merged_timestamp;
     wire [47:0]   merged_descriptor;
+    wire          merged_discarded;
     wire [3:0]    scan_out;
 
     merge #(
@@ -34,11 +35,13 @@ module merge_unit_tb;
         .leaf_absent       (leaf_absent),
         .leaf_key          (leaf_key),
         .leaf_descriptor   (leaf_descriptor),
+        .leaf_discard      (16'd0),
         .leaf_credit       (leaf_credit),
         .merged_valid      (merged_valid),
         .merged_port       (merged_port),
         .merged_timestamp  (merged_timestamp),
         .merged_descriptor (merged_descriptor),
+        .merged_discarded  (merged_discarded),
         .scan_en           (1'b0),
         .scan_in           (4'b0000),
         .scan_out          (scan_out)

@@ -19,11 +19,13 @@ module normalizer_leaf_port_tb;
     wire         holds_records;
     wire         head_valid;
     wire [111:0] head_record;
+    wire         head_stale;
     wire         head_pop;
     wire         leaf_valid;
     wire         leaf_absent;
     wire [63:0]  leaf_key;
     wire [47:0]  leaf_descriptor;
+    wire         leaf_discard;
     wire         record_pending = holds_records | write_valid;
 
     reg  [111:0] queue [0:255];
@@ -57,10 +59,12 @@ module normalizer_leaf_port_tb;
         .scan_en       (1'b0),
         .write_valid   (write_valid),
         .write_record  (write_record),
+        .mark_stale    (1'b0),
         .free_entries  (free_entries),
         .holds_records (holds_records),
         .head_valid    (head_valid),
         .head_record   (head_record),
+        .head_stale    (head_stale),
         .head_pop      (head_pop)
     );
 
@@ -72,14 +76,17 @@ module normalizer_leaf_port_tb;
         .absent          (absent),
         .bound           (bound),
         .record_pending  (record_pending),
+        .joined          (1'b0),
         .head_valid      (head_valid),
         .head_record     (head_record),
+        .head_stale      (head_stale),
         .head_pop        (head_pop),
         .credit_return   (credit_return),
         .leaf_valid      (leaf_valid),
         .leaf_absent     (leaf_absent),
         .leaf_key        (leaf_key),
-        .leaf_descriptor (leaf_descriptor)
+        .leaf_descriptor (leaf_descriptor),
+        .leaf_discard    (leaf_discard)
     );
 
     always #0.5333 clk = !clk;

@@ -15,6 +15,7 @@ module normalizer_skew_fifo_tb;
     wire         holds_records;
     wire         head_valid;
     wire [111:0] head_record;
+    wire         head_stale;
 
     reg  [111:0] queue [0:255];
     integer      queue_head = 0;
@@ -39,10 +40,12 @@ module normalizer_skew_fifo_tb;
         .scan_en       (1'b0),
         .write_valid   (write_valid),
         .write_record  (write_record),
+        .mark_stale    (1'b0),
         .free_entries  (free_entries),
         .holds_records (holds_records),
         .head_valid    (head_valid),
         .head_record   (head_record),
+        .head_stale    (head_stale),
         .head_pop      (head_pop)
     );
 

@@ -37,6 +37,7 @@ module normalizer_unit_tb;
     wire [255:0] leaf_key;
     wire [191:0] leaf_descriptor;
     reg  [3:0]   leaf_credit = 4'd0;
+    wire [3:0]   leaf_discard;
     wire [3:0]   event_accepted;
     wire [3:0]   event_late;
     wire [3:0]   event_absent;
@@ -70,6 +71,9 @@ module normalizer_unit_tb;
         .leaf_key           (leaf_key),
         .leaf_descriptor    (leaf_descriptor),
         .leaf_credit        (leaf_credit),
+        .leaf_discard       (leaf_discard),
+        .merged_time        (64'd0),
+        .merged_time_valid  (1'b0),
         .event_accepted     (event_accepted),
         .event_late         (event_late),
         .event_absent       (event_absent),
