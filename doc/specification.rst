@@ -30,13 +30,13 @@ Levels
      - Signal layers
    * - ``aggregator``
      - 1
-     - 512.352 x 244.89
+     - 512.352 x 248.13
      - none of its own
      - channels at most 12 um wide
      - M1 to M7, only M7 over the partitions
    * - ``normalizer``
      - ``u_normalizer_0`` to ``u_normalizer_3``
-     - 119.232 x 183.6
+     - 119.232 x 186.84
      - 8 ``fakeregfile_128x64``
      - 52%
      - M1 to M6
@@ -562,13 +562,14 @@ The core is 118.368 um wide, so it needed 177.1 um of height, rounded up to
 656 rows (177.12 um). The RTL of commit 3ee0b2c gave 51,915 cells and 6,831
 um2 of standard cells, within 1% of these figures. Later RTL grew to 7,305
 um2 at synthesis, and the routed normalizer of the clean rebuild on commit
-ebad3f4 came to 52.1% (10,923 um2 of cells and macros), over the target. The
-join discard and the behind test then added about 1.9% of standard-cell area
-at synthesis. With the same growth to routing, about 11,170 um2 need 21,480
-um2 of core at 52%, or 181.5 um of height. The core therefore takes 678 rows
-(183.06 um), which leaves about 1% for hold repair, and with the core inset
-of 0.432 um at the sides and one row above and below, the outline is 119.232
-x 183.6 um.
+ebad3f4 came to 52.1% (10,923 um2 of cells and macros), over the target,
+which is 14.4% above its synthesized 9,553 um2. The join discard and the
+behind test of commit 0c492c9 then added 304 um2 at synthesis (9,857 um2).
+With the same growth, about 11,280 um2 need 21,690 um2 of core at 52%, or
+183.3 um of height. The core takes 690 rows (186.3 um), 51.2% at that
+estimate, which leaves room for hold repair, and with the core inset of 0.432 um
+at the sides and one row above and below, the outline is 119.232 x 186.84
+um.
 
 The merge's cell count is 1.7 times its estimate, but its standard-cell area
 is only 6% over, since its flops, which take most of that area, came in 9%
@@ -637,9 +638,9 @@ strip along the north edge, which holds the capture ports' buffers. Every
 figure is a whole number of 0.27 um rows.
 
 * die width = 4 x 119.232 + 3 x 10.368 + 2 x (1.62 + 0.54) = 512.352 um,
-* die height = 11.88 + 29.43 + 11.88 + 183.6 + 8.1 = 244.89 um.
+* die height = 11.88 + 29.43 + 11.88 + 186.84 + 8.1 = 248.13 um.
 
-The die is 512.352 x 244.89 um (0.125 mm2), 2.09 times as wide as it is tall.
+The die is 512.352 x 248.13 um (0.127 mm2), 2.06 times as wide as it is tall.
 An exact ratio of 2 would need 256 um of height, which could only go into
 empty rows or into a channel wider than 12 um, so the die keeps the height
 that its partitions set. The 10.368 um gaps between the normalizers hold rows
@@ -653,10 +654,10 @@ middle and south channels.
      - Size (um)
      - Place
    * - die
-     - 512.352 x 244.89
+     - 512.352 x 248.13
      -
    * - each normalizer
-     - 119.232 x 183.6
+     - 119.232 x 186.84
      - a row along the north edge at y = 53.19 um with 10.368 um gaps,
        ``u_normalizer_0`` at the west
    * - middle channel

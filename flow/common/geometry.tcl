@@ -10,7 +10,7 @@ namespace eval geometry {
 
     # Normalizer outline and columns
     variable normalizer_width 119.232
-    variable normalizer_height 183.6
+    variable normalizer_height 186.84
     variable column_width [expr {$normalizer_width / 4}]
 
     # Merge outline, as wide as the normalizer row
