@@ -9,8 +9,9 @@ set asynchronous_inputs {rst_core_n}
 # Placement
 set place_density 0.60
 
-# Repair: SLVT share kept under the 28% limit, swapping cells with this much slack (ps)
-set slvt_target 25.0
+# Repair: SLVT share kept under the 28% limit, swapping cells with this much slack (ps). Timing repair
+# after the clock tree adds 3 to 4 points, so placement ends at 23%.
+set slvt_target 23.0
 set slvt_swap_slack 60.0
 set slvt_round 2000
 
