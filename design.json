@@ -24,7 +24,8 @@
       "+test=wrap",
       "+test=merge",
       "+test=drift",
-      "+test=output"
+      "+test=output",
+      "+test=relock"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,11 @@ OWN_ROUTED_normalizer ?= build/normalizer/5_2_route.odb
 OWN_ROUTED_merge ?= build/merge/5_2_route.odb
 OWN_ROUTED_aggregator ?= build/aggregator/5_2_route.odb
 
-.PHONY: scan-flush slvt-share flat-timing clock-skew floorplan-routed ir-spread own-cases own-checks own-checks-eco
+.PHONY: four-state scan-flush slvt-share flat-timing clock-skew floorplan-routed ir-spread own-cases own-checks own-checks-eco
+
+# Four-state reset check of the RTL in Icarus
+four-state:
+	tests/four_state/run.sh . $(OWN_BUILD)/four_state
 
 # Scan flush: the top needs both partitions' netlists, so LEVEL=aggregator runs all three
 LEVEL ?= aggregator
@@ -96,7 +100,7 @@ own-cases:
 # Every own check and its bad inputs; the run goes on past a failure and fails at the end
 own-checks:
 	@failed=""; \
-	for target in scan-flush slvt-share flat-timing clock-skew floorplan-routed ir-spread own-cases; do \
+	for target in four-state scan-flush slvt-share flat-timing clock-skew floorplan-routed ir-spread own-cases; do \
 		echo "own-checks: $$target"; \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -149,6 +149,7 @@ class Port:
         self.bound = 0
         self.taking_part = False
         self.joined = False
+        self.behind = False
         self.leaf = []
         self.accepted = 0
         self.late = 0
@@ -165,7 +166,7 @@ class Port:
         else:
             self.bound = later_of(self.bound, candidate)
 
-    def take(self, timestamp, descriptor, config):
+    def take(self, timestamp, descriptor, config, last_out):
         """Late check of one transferred record. Returns the accepted record or None."""
         if not self.taking_part:
             self.absent += 1
@@ -173,9 +174,10 @@ class Port:
         if self.joined:
             self.update_bound(config)
         common = self.servo.convert(timestamp)
-        if earlier(common, self.bound):
+        if earlier(common, self.bound) or (self.behind and earlier(common, last_out)):
             self.late += 1
             return None
+        self.behind = False
         self.accepted += 1
         self.bound = common
         self.estimate.record(timestamp)
@@ -190,7 +192,7 @@ class OutputStage:
         self.merged = 0
         self.dropped = 0
 
-    def offer(self, record, config):
+    def offer(self, record, config, discarded=False):
         """One cycle of the output stage; record is the merge's output or None."""
         if record is None:
             self.idle += 1
@@ -198,6 +200,9 @@ class OutputStage:
                 self.last_valid = False
             return None
         self.idle = 0
+        if discarded:
+            self.dropped += 1
+            return None
         common = record[0]
         if config.idle_limit and self.last_valid and earlier(common, self.last):
             self.dropped += 1
@@ -218,6 +223,7 @@ class Aggregator:
     def __init__(self, config=None):
         self.config = (config or Config()).copy()
         self.ports = [Port(index) for index in range(PORTS)]
+        self.discarded = []
         self.pending = [None] * PORTS
         self.turn = [0] * (PORTS // PORTS_PER_NORMALIZER)
         self.output = OutputStage()
@@ -235,6 +241,9 @@ class Aggregator:
             taking_part = enabled and port.servo.locked and self.configured
             if taking_part and not port.taking_part:
                 port.joined = True
+                port.behind = False
+                self.discarded.extend(port.leaf)
+                port.leaf = []
             port.taking_part = taking_part
 
     def apply(self, config):
@@ -272,7 +281,7 @@ class Aggregator:
                     break
 
     def capture(self, port, timestamp, descriptor):
-        accepted = self.ports[port].take(timestamp, descriptor, self.config)
+        accepted = self.ports[port].take(timestamp, descriptor, self.config, self.output.last)
         if accepted is not None:
             self.ports[port].leaf.append(accepted)
         return accepted is not None
@@ -283,7 +292,7 @@ class Aggregator:
         for port in self.ports:
             if port.leaf:
                 key = (port.leaf[0][0], port.index, True)
-            elif port.taking_part:
+            elif port.taking_part and not port.behind:
                 key = (port.bound, port.index, False)
             else:
                 continue
@@ -293,14 +302,28 @@ class Aggregator:
             return None
         return self.ports[best[1]].leaf.pop(0)
 
+    def update_behind(self, port):
+        """A port is behind while its bound lies more than its allowance plus RELOCK_LIMIT below the last record out."""
+        if not (port.taking_part and self.output.last_valid and self.config.idle_limit):
+            port.behind = False
+            return
+        reach = wrap64(self.output.last - self.config.allowance[port.index] - self.config.relock_limit)
+        port.behind = earlier(port.bound, reach)
+
     def step(self):
-        """Advance one cycle and return the record that leaves on out_*, if any."""
+        """Advance one cycle and return the record that leaves on out_*, if any.
+
+        Records discarded at a join leave ahead of every other record, and the output stage drops them.
+        """
         self.serve_samples()
         for port in self.ports:
             port.estimate.tick(port.servo.locked, self.config)
             if port.taking_part:
                 port.update_bound(self.config)
+            self.update_behind(port)
         self.cycle += 1
+        if self.discarded:
+            return self.output.offer(self.discarded.pop(0), self.config, discarded=True)
         return self.output.offer(self.merge(), self.config)
 
     def counters(self):
@@ -473,6 +496,43 @@ def self_check(seed):
     for before, after in zip(emitted, emitted[1:]):
         if earlier(after[0], before[0]) or (after[0] == before[0] and after[1] < before[1]):
             failures.append("records leave in time and port order")
+            break
+
+    print("checking a step of master time back under traffic")
+    config = Config(port_enable=0x000F, allowance=[4 * 69905] * PORTS)
+    model = Aggregator(config)
+    step_back = 20_000 * UNITS_PER_NS
+    locals_ = [generator.getrandbits(64) for _ in range(4)]
+    for index in range(4):
+        model.sync(index, locals_[index], master)
+    relock_cycles = {1200: 0, 1500: 1, 1800: 2, 2100: 3}
+    sent = [0] * 4
+    emitted = []
+    relocked = False
+    for cycle in range(30000):
+        now = cycle + 8
+        if cycle in relock_cycles:
+            index = relock_cycles[cycle]
+            model.sync(index, wrap64(locals_[index] + now * 69905), wrap64(master + now * 69905 - step_back))
+            relocked = True
+        for index in range(4):
+            if (cycle + 7 * index) % 25 == 0:
+                model.capture(index, wrap64(locals_[index] + now * 69905), (index << 44) | sent[index])
+                sent[index] += 1
+        record = model.step()
+        if record is not None:
+            emitted.append((cycle, record))
+    counters = model.counters()
+    for index in range(4):
+        total = counters["ACCEPTED"][index] + counters["LATE"][index] + counters["ABSENT"][index]
+        expect(total == sent[index], f"port {index}: counters cover every record across the step")
+    expect(relocked and sum(counters["LATE"]) > 0, "records of the new scale below the last record out are late")
+    expect(sum(counters["ACCEPTED"]) == counters["MERGED"] + counters["OUTPUT_DROPPED"] + sum(len(p.leaf) for p in model.ports),
+           "every accepted record is emitted, dropped at the output or still held")
+    expect(any(cycle > 2100 + step_back // 69905 + 1000 for cycle, _ in emitted), "records leave again after the step")
+    for (_, before), (_, after) in zip(emitted, emitted[1:]):
+        if earlier(after[0], before[0]):
+            failures.append("records leave in time order across the step")
             break
 
     print("checking the output stage idle restart")

@@ -156,6 +156,7 @@ module aggregator_tb;
             "merge":        test_merge();
             "drift":        test_drift();
             "output":       test_output();
+            "relock":       test_relock();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         $display("%s: %0d checks, %0d records out, %0d errors", test_name, checks, records_out_total, errors);

@@ -104,6 +104,9 @@ logic        request_select;
 logic        request_ready;
 logic        request_aligned;
 logic        request_pipelined;
+logic        request_follow;
+logic [11:0] request_follow_address;
+logic [31:0] request_follow_data;
 logic [31:0] response_data;
 logic [31:0] phase_end_data;
 int          requests = 0;
@@ -116,10 +119,13 @@ assign hready = hreadyout & ~hready_low;
 // Drive one address phase and its data phase
 // With aligned set, the address phase starts at once, so that it can fall in the first cycle after a reset.
 // With pipelined set, a transfer of the other direction to the same address follows in the data phase.
+// With follow set, a write to follow_address follows in the data phase of a write.
 task automatic bus_transfer(input logic [11:0] address, input logic write, input logic [31:0] data,
                             output logic [31:0] read_data, input logic [2:0] size = 3'd2,
                             input logic [1:0] trans = 2'b10, input logic select = 1'b1,
-                            input logic ready = 1'b1, input logic aligned = 1'b0, input logic pipelined = 1'b0);
+                            input logic ready = 1'b1, input logic aligned = 1'b0, input logic pipelined = 1'b0,
+                            input logic follow = 1'b0, input logic [11:0] follow_address = '0,
+                            input logic [31:0] follow_data = '0);
     request_address = address;
     request_write = write;
     request_data = data;
@@ -129,6 +135,9 @@ task automatic bus_transfer(input logic [11:0] address, input logic write, input
     request_ready = ready;
     request_aligned = aligned;
     request_pipelined = pipelined;
+    request_follow = follow;
+    request_follow_address = follow_address;
+    request_follow_data = follow_data;
     requests++;
     wait (responses == requests);
     read_data = response_data;
@@ -173,6 +182,14 @@ initial begin
             bus_advance();
         end
 
+        // Start the second write of a back-to-back pair
+        if (request_follow) begin
+            haddr = request_follow_address;
+            hprot = 4'(request_follow_address >> 2);
+            bus_advance();
+            hwdata = request_follow_data;
+        end
+
         // Idle the bus until the last data phase ends
         hsel = 1'b0;
         htrans = 2'b00;
@@ -210,8 +227,8 @@ task automatic bus_read64(input logic [11:0] address, output logic [63:0] data);
     data = {high, low};
 endtask
 
-// Write a configuration register and note what it changes
-task automatic config_write(input logic [11:0] address, input logic [31:0] data, input logic aligned = 1'b0);
+// Note what a configuration write changes
+function automatic void note_config(input logic [11:0] address, input logic [31:0] data);
     logic [15:0] touched;
     touched = '0;
     case (address)
@@ -235,7 +252,20 @@ task automatic config_write(input logic [11:0] address, input logic [31:0] data,
     endcase
     config_settled = 1'b0;
     unsettle_request |= touched;
+endfunction
+
+// Write a configuration register
+task automatic config_write(input logic [11:0] address, input logic [31:0] data, input logic aligned = 1'b0);
+    note_config(address, data);
     bus_write(address, data, aligned);
+endtask
+
+// Write two registers in back-to-back address phases, the second a configuration register
+task automatic bus_write_pair(input logic [11:0] address, input logic [31:0] data,
+                              input logic [11:0] next_address, input logic [31:0] next_data);
+    logic [31:0] ignored;
+    note_config(next_address, next_data);
+    bus_transfer(address, 1'b1, data, ignored, 3'd2, 2'b10, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, next_address, next_data);
 endtask
 
 task automatic config_allowance_all(input logic [31:0] value);
@@ -291,19 +321,28 @@ task automatic check_counters(input string why);
     logic [31:0] taken;
     logic [31:0] replaced;
     logic [31:0] accepted_sum;
+    logic [31:0] late_sum;
+    logic        drops_expected;
+    int          errors_before;
+    string       verdict;
+    errors_before = errors;
     snapshot(why);
     accepted_sum = 0;
+    late_sum = 0;
+    drops_expected = output_drops_allowed;
     for (int k = 0; k < port_count; k++) begin
         bus_read(ADDRESS_ACCEPTED + 12'(4 * k), accepted);
         bus_read(ADDRESS_LATE + 12'(4 * k), late);
         bus_read(ADDRESS_ABSENT + 12'(4 * k), absent);
         accepted_sum += accepted;
+        late_sum += late;
         checks++;
         if (accepted + late + absent != transferred[k]) begin
             fail($sformatf("%s: port %0d counts %0d accepted + %0d late + %0d absent, but %0d records were transferred",
                            why, k, accepted, late, absent, transferred[k]));
         end
-        if (accepted < emitted[k] || (!output_drops_allowed && accepted != emitted[k])) begin
+        drops_expected |= drops_possible[k];
+        if (accepted < emitted[k] || (!output_drops_allowed && !drops_possible[k] && accepted != emitted[k])) begin
             fail($sformatf("%s: port %0d ACCEPTED is %0d and %0d of its records left", why, k, accepted, emitted[k]));
         end
         if (late < late_expected[k]) begin
@@ -319,7 +358,7 @@ task automatic check_counters(input string why);
     bus_read(ADDRESS_SYNC_DROPPED, replaced);
     expect_equal({why, ": MERGED"}, 64'(merged), 64'(records_out));
     expect_equal({why, ": ACCEPTED sum"}, 64'(accepted_sum), 64'(merged + dropped));
-    if (!output_drops_allowed) begin
+    if (!drops_expected) begin
         expect_equal({why, ": OUTPUT_DROPPED"}, 64'(dropped), 64'd0);
     end
     expect_equal({why, ": SYNC_TAKEN + SYNC_DROPPED"}, 64'(taken + replaced), 64'(samples_sent));
@@ -328,8 +367,9 @@ task automatic check_counters(input string why);
     end
     last_output_dropped = dropped;
     last_sync_dropped = replaced;
-    step($sformatf("%s: counters agree (%0d merged, %0d dropped at the output, %0d samples taken)",
-                   why, merged, dropped, taken));
+    verdict = errors == errors_before ? "agree" : "disagree";
+    step($sformatf("%s: counters %s (%0d merged, %0d late, %0d dropped at the output, %0d samples taken)",
+                   why, verdict, merged, late_sum, dropped, taken));
 endtask
 
 // Read the servo state of one port and compare it with the prediction

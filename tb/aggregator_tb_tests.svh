@@ -534,6 +534,8 @@ task automatic test_registers();
     end
     step($sformatf("%0d snapshots held the state before the update and %0d the state after", taken_before, taken_after));
 
+    check_snapshot_port_change();
+
     step("first transfer after the bus reset");
     bus_reset(4);
     config_write(ADDRESS_KP, 32'h1234_5678, 1'b1);
@@ -551,6 +553,83 @@ task automatic test_registers();
     traffic_all(16'hffff, MODE_PERIODIC, 25);
     wait_cycles(400);
     finish_traffic("after the bus reset");
+endtask
+
+// Name the ports whose predicted offset and anchor words match those of a snapshot
+function automatic string servo_owners(input servo_t seen);
+    logic [127:0] words;
+    logic [127:0] wanted;
+    string text;
+    string owners;
+    string names [4];
+    names = '{"OFFSET_LO", "OFFSET_HI", "ANCHOR_LO", "ANCHOR_HI"};
+    words = {seen.anchor, seen.offset};
+    text = "";
+    for (int w = 0; w < 4; w++) begin
+        owners = "";
+        for (int k = 0; k < port_count; k++) begin
+            wanted = {port_servo[k].anchor, port_servo[k].offset};
+            if (wanted[32 * w +: 32] == words[32 * w +: 32]) begin
+                owners = {owners, $sformatf(" %0d", k)};
+            end
+        end
+        text = {text, $sformatf(" %s of port%s", names[w], owners == "" ? " none" : owners)};
+    end
+    return text;
+endfunction
+
+// Check that a snapshot holds the whole servo state of one of two ports
+task automatic expect_servo_of(input string why, input int first, input int second, output logic took_second);
+    servo_t seen;
+    read_servo_status(seen);
+    checks++;
+    took_second = seen == port_servo[second];
+    if (seen != port_servo[first] && !took_second) begin
+        fail($sformatf("%s: the snapshot holds%s, expected every word of port %0d or of port %0d",
+                       why, servo_owners(seen), first, second));
+    end
+endtask
+
+// Change STATUS_PORT while a snapshot starts, so that the port changes
+// between the reads of the servo words
+task automatic check_snapshot_port_change();
+    logic [15:0] locked_ports;
+    logic took_new;
+    int seen_new;
+    locked_ports = 16'h48c8;
+    step("STATUS_PORT written in the cycle after a snapshot starts");
+    config_write(ADDRESS_PORT_ENABLE, 32'hffff);
+    config_wait("every port enabled");
+    for (int k = 0; k < port_count; k++) begin
+        if (locked_ports[k]) begin
+            lock_ports(16'(1) << k, 64'(k) * 64'h0000_0013_5700_0000);
+        end
+    end
+    for (int round = 0; round < 2; round++) begin
+        config_write(ADDRESS_STATUS_PORT, round == 0 ? 32'd14 : 32'd3);
+        config_wait("STATUS_PORT before the snapshot");
+        bus_write_pair(ADDRESS_CONTROL, 32'h1, ADDRESS_STATUS_PORT, round == 0 ? 32'd3 : 32'd14);
+        wait_snapshot("snapshot beside a STATUS_PORT write");
+        expect_servo_of($sformatf("snapshot as STATUS_PORT moves from %0d", round == 0 ? 14 : 3), 14, 3, took_new);
+        config_wait("STATUS_PORT after the snapshot");
+    end
+
+    // The STATUS_PORT write waits behind the transfer of an ALLOWANCE write
+    // and reaches the core in the middle of the snapshot for some delays.
+    step("snapshot while a STATUS_PORT change waits behind a configuration transfer");
+    seen_new = 0;
+    for (int delay = 20; delay < 40; delay++) begin
+        config_write(ADDRESS_STATUS_PORT, 32'd11);
+        config_wait("STATUS_PORT 11");
+        config_write(ADDRESS_ALLOWANCE + 12'h4, delay % 2 == 0 ? TEST_ALLOWANCE + 32'd1 : TEST_ALLOWANCE);
+        config_write(ADDRESS_STATUS_PORT, 32'd6);
+        wait_cycles(delay);
+        snapshot($sformatf("snapshot %0d cycles after the STATUS_PORT write", delay));
+        expect_servo_of($sformatf("snapshot %0d cycles after STATUS_PORT 11 to 6", delay), 11, 6, took_new);
+        seen_new += took_new ? 1 : 0;
+        config_wait("after the snapshot");
+    end
+    step($sformatf("%0d of 20 snapshots held port 6 and the rest port 11", seen_new));
 endtask
 
 localparam logic [11:0] ADDRESSES_UNMAPPED [8] = '{12'h00C, 12'h038, 12'h03C, 12'h080, 12'h0FC, 12'h1E8, 12'h200, 12'hFFC};
@@ -1049,6 +1128,70 @@ task automatic test_merge();
     lock_ports(16'h0200);
     wait_cycles(400);
     finish_traffic("port enabled in mid-traffic");
+
+    bench_start();
+    check_drain_beside_absent(3, 12, 9, 1'b0);
+    check_drain_beside_absent(3, 12, 9, 1'b1);
+endtask
+
+// Release a backlog while a port that does not take part receives a record in every cycle
+task automatic check_drain_beside_absent(input int port, input int holder, input int idle, input logic was_enabled);
+    logic [15:0] pair;
+    string history;
+    int backlog;
+    int first;
+    int last;
+    int count;
+    int waited;
+    pair = (16'(1) << port) | (16'(1) << holder);
+    history = was_enabled ? "disabled after its lock" : "never enabled";
+    step($sformatf("backlog of port %0d beside port %0d, %s, with a record at port %0d in every cycle",
+                   port, idle, history, idle));
+    configure(pair | (was_enabled ? 16'(1) << idle : 16'h0));
+    config_write(ADDRESS_ALLOWANCE + 12'(4 * holder), 32'hFFFF_FFFF);
+    config_wait($sformatf("port %0d holds the merge", holder));
+    lock_ports(pair | (was_enabled ? 16'(1) << idle : 16'h0));
+    if (was_enabled) begin
+        config_write(ADDRESS_PORT_ENABLE, 32'(pair));
+        config_wait($sformatf("port %0d disabled", idle));
+    end
+
+    // Fill the port's FIFO behind the holding port
+    traffic(port, MODE_SATURATE);
+    traffic(idle, MODE_SATURATE);
+    wait_cycles(1500);
+    traffic(port, MODE_OFF);
+    backlog = transferred[port] - emitted[port];
+
+    // Release it and measure the drain
+    config_write(ADDRESS_PORT_ENABLE, 32'(1) << port);
+    first = -1;
+    last = -1;
+    count = 0;
+    waited = 0;
+    fork
+        config_wait($sformatf("port %0d alone", port));
+        while (waited < 2000 && (first < 0 || cycle - last < 200)) begin
+            @(negedge clk_core);
+            waited++;
+            if (out_valid === 1'b1 && out_port == 4'(port)) begin
+                first = first < 0 ? cycle : first;
+                last = cycle;
+                count++;
+            end
+        end
+    join
+    step($sformatf("%0d records of port %0d left in %0d cycles, %0d of them without a record",
+                   count, port, last - first + 1, last - first + 1 - count));
+    if (count < backlog) begin
+        fail($sformatf("port %0d held a backlog of %0d records and %0d of them left", port, backlog, count));
+    end
+    if (last - first + 1 != count) begin
+        fail($sformatf("port %0d's backlog left with %0d cycles of out_valid = 0 while port %0d received records",
+                       port, last - first + 1 - count, idle));
+    end
+    traffic(idle, MODE_OFF);
+    finish_traffic("backlog beside an absent port");
 endtask
 
 // Ports at -100 and +100 ppm and beyond, idle between samples, and a busy port whose records trail its samples
@@ -1104,9 +1247,18 @@ task automatic test_drift();
     end
 endtask
 
+// Count a port's records dropped as late or by the output stage, as the last snapshot holds them
+task automatic read_drops(input int port, output logic [31:0] total);
+    logic [31:0] late;
+    bus_read(ADDRESS_LATE + 12'(4 * port), late);
+    total = late + last_output_dropped;
+endtask
+
 // Output stage: the idle restart, drops after a late join, and the check turned off
 task automatic test_output();
     logic [31:0] dropped;
+    logic [31:0] dropped_after;
+    int vanished_before;
     step("a record far later than the last one after the idle limit");
     config_write(ADDRESS_IDLE_LIMIT, 32'd300);
     configure(16'h0004);
@@ -1138,12 +1290,17 @@ task automatic test_output();
     wait_cycles(150);
     output_drops_allowed = 1'b1;
     may_drop_output[2] = 1'b1;
-    dropped = last_output_dropped;
+    read_drops(2, dropped);
     lock_ports(16'h0004, 64'h8000_0300_0000_0000);
-    traffic(2, MODE_PERIODIC, 30, 0, 5);
+
+    // Send the records close together, because late drops never reach the output
+    // stage and leave its idle count running.
+    traffic(2, MODE_PERIODIC, 10, 0, 5);
     wait_cycles(180);
     finish_traffic("jump within the idle limit");
-    expect_equal("records dropped at the output after a jump within the idle limit", 64'(last_output_dropped - dropped), 64'd5);
+    read_drops(2, dropped_after);
+    expect_equal("records dropped as late or at the output after a jump within the idle limit",
+                 64'(dropped_after - dropped), 64'd5);
     may_drop_output[2] = 1'b0;
 
     step("a port that joins below what has left");
@@ -1154,12 +1311,13 @@ task automatic test_output();
     traffic(1, MODE_PERIODIC, 20);
     wait_cycles(300);
     may_drop_output[1] = 1'b1;
-    dropped = last_output_dropped;
+    read_drops(1, dropped);
     lock_ports(16'h0002, -64'sh00C0_0000);
     wait_cycles(400);
     finish_traffic("late join");
-    if (last_output_dropped == dropped) begin
-        fail("a port that joined 192 ns behind the output lost no records at the output stage");
+    read_drops(1, dropped_after);
+    if (dropped_after == dropped) begin
+        fail("a port that joined 192 ns behind the output lost no records as late or at the output stage");
     end
     may_drop_output[1] = 1'b0;
 
@@ -1170,10 +1328,17 @@ task automatic test_output();
     traffic(0, MODE_PERIODIC, 20);
     traffic(1, MODE_PERIODIC, 20);
     wait_cycles(300);
+    vanished_before = vanished[1];
     lock_ports(16'h0002, -64'sh0180_0000);
     wait_cycles(400);
     finish_traffic("order check off");
-    expect_equal("OUTPUT_DROPPED with the order check off", 64'(last_output_dropped), 64'(dropped));
+
+    // The join still discards the records that port 1 held, and only those may be dropped
+    if (int'(last_output_dropped - dropped) > vanished[1] - vanished_before) begin
+        fail($sformatf("with the order check off the output stage dropped %0d records, and port 1 held at most %0d at its join",
+                       last_output_dropped - dropped, vanished[1] - vanished_before));
+    end
+    dropped = last_output_dropped;
 
     step("a small idle limit lets a late join through after an idle time");
     config_write(ADDRESS_IDLE_LIMIT, 32'd200);
@@ -1188,4 +1353,203 @@ task automatic test_output();
     wait_cycles(400);
     finish_traffic("small idle limit");
     expect_equal("OUTPUT_DROPPED after a join behind an idle output", 64'(last_output_dropped), 64'(dropped));
+endtask
+
+// Sync samples for every enabled port, spaced between two limits, at master time plus a shift
+int          sampling_low = 0;
+int          sampling_high = 0;
+int          sample_due [PORTS];
+int          sample_index = 0;
+logic [63:0] sampling_shift = '0;
+logic        sampler_running = 1'b0;
+
+function automatic int sample_spacing(input int port);
+    logic [63:0] mixed;
+    sample_index++;
+    mixed = 64'(sample_index) * 64'd2654435761 + 64'(port) * 64'd40503 + 64'(seed) * 64'd977;
+    return sampling_low + int'(mixed % 64'(sampling_high - sampling_low + 1));
+endfunction
+
+task automatic sampler();
+    forever begin
+        @(negedge clk_core);
+        if (sampling_low > 0) begin
+            for (int k = 0; k < port_count; k++) begin
+                if (core_enable[k] && cycle >= sample_due[k]) begin
+                    sample_at(cycle + 1, k, SAMPLE_MASTER, 64'd0, sampling_shift);
+                    sample_due[k] = cycle + sample_spacing(k);
+                end
+            end
+        end
+    end
+endtask
+
+task automatic start_sampling(input int low, input int high);
+    sampling_low = low;
+    sampling_high = high;
+    sampling_shift = 64'd0;
+    for (int k = 0; k < port_count; k++) begin
+        sample_due[k] = cycle + sample_spacing(k);
+    end
+    if (!sampler_running) begin
+        sampler_running = 1'b1;
+        fork
+            sampler();
+        join_none
+    end
+endtask
+
+// Send one record every 25.2 cycles on each port, stamped when it reaches the pins
+task automatic line_rate_traffic(input logic [15:0] ports);
+    for (int k = 0; k < port_count; k++) begin
+        if (ports[k]) begin
+            traffic_spacing[k] = SPACING_25GBE;
+            traffic_stamp[k] = local_now[k] + cycles_to_units((k * 11) % 25);
+            traffic(k, MODE_SPACED);
+        end
+    end
+endtask
+
+// Start a measurement of how long line-rate records wait at the pins
+function automatic void watch_waits(input int limit);
+    wait_limit = limit;
+    wait_reported = 1'b0;
+    for (int k = 0; k < port_count; k++) begin
+        wait_worst[k] = 0;
+        wait_worst_cycle[k] = cycle;
+    end
+endfunction
+
+// Report the measurement and check the ports that the first report did not name
+task automatic check_waits(input string why);
+    int worst;
+    int worst_port;
+    logic [15:0] over;
+    worst = 0;
+    worst_port = 0;
+    over = '0;
+    for (int k = 0; k < port_count; k++) begin
+        over[k] = wait_worst[k] > wait_limit;
+        if (wait_worst[k] > worst) begin
+            worst = wait_worst[k];
+            worst_port = k;
+        end
+    end
+    step($sformatf("%s: records waited at most %0d cycles at the pins (port %0d, cycle %0d)", why, worst, worst_port,
+                   wait_worst_cycle[worst_port]));
+    if (over != 0) begin
+        fail($sformatf("%s: records of ports 0x%04h waited more than %0d cycles at the pins", why, over, wait_limit));
+    end
+    wait_limit = 0;
+endtask
+
+// Longest waits at the pins, without a step and across one
+localparam logic [63:0] MICROSECOND = 64'd65536000;
+localparam int LINE_RATE_WAIT = 25;
+localparam int RELOCK_WAIT = 40;
+
+// Step master time back while sixteen ports run at line rate, so that each
+// port relocks at its next sample
+task automatic relock_after_step(input int low, input int high, input int step_ns);
+    logic [63:0] step_units;
+    int step_cycle;
+    int first;
+    int last;
+    int waited;
+    logic all_relocked;
+    step_units = 64'(step_ns) * 64'd65536;
+    step($sformatf("sixteen ports at line rate, samples %0d to %0d cycles apart", low, high));
+    configure(16'hffff, RESET_ALLOWANCE);
+    lock_ports(16'hffff);
+    line_rate_traffic(16'hffff);
+    start_sampling(low, high);
+    watch_waits(LINE_RATE_WAIT);
+    wait_cycles(2500);
+    check_waits("no step");
+
+    step($sformatf("master time steps back by %0d ns", step_ns));
+    sampling_shift = -step_units;
+    step_cycle = cycle;
+    watch_waits(RELOCK_WAIT);
+    waited = 0;
+    do begin
+        @(negedge clk_core);
+        waited++;
+        all_relocked = 1'b1;
+        for (int k = 0; k < port_count; k++) begin
+            all_relocked &= last_relock[k] > step_cycle;
+        end
+    end while (!all_relocked && waited < high + 1000);
+    first = cycle;
+    last = 0;
+    for (int k = 0; k < port_count; k++) begin
+        if (last_relock[k] <= step_cycle) begin
+            fail($sformatf("port %0d did not relock after the step", k));
+        end
+        first = last_relock[k] < first ? last_relock[k] : first;
+        last = last_relock[k] > last ? last_relock[k] : last;
+    end
+    step($sformatf("every port relocked, the first %0d and the last %0d cycles after the step",
+                   first - step_cycle, last - step_cycle));
+
+    // Run until the new scale has passed the last record of the old one
+    wait_cycles(int'(step_units / CYCLE_UNITS) + 600);
+    check_waits($sformatf("step of %0d ns", step_ns));
+    sampling_low = 0;
+    wait_cycles(600);
+    finish_traffic($sformatf("step of %0d ns", step_ns));
+endtask
+
+// Relock one port 20 us ahead with a wrong sample, then back with the next
+task automatic relock_ahead_and_back(input int port);
+    int wrong_cycle;
+    int right_cycle;
+    step($sformatf("port %0d relocked 20 us ahead and back 500 cycles later", port));
+    configure(16'hffff, RESET_ALLOWANCE);
+    lock_ports(16'hffff);
+    line_rate_traffic(16'hffff);
+    start_sampling(450, 900);
+    watch_waits(LINE_RATE_WAIT);
+    wait_cycles(2000);
+    check_waits("before the wrong sample");
+    watch_waits(RELOCK_WAIT);
+
+    // Send the wrong sample between the port's own samples
+    sample_due[port] = cycle + 1000;
+    wrong_cycle = cycle;
+    sample_at(cycle + 1, port, SAMPLE_MASTER, 64'd0, 64'd20 * MICROSECOND);
+    while (last_relock[port] <= wrong_cycle) begin
+        @(negedge clk_core);
+    end
+    sample_due[port] = cycle + 500;
+    right_cycle = cycle;
+    while (last_relock[port] <= right_cycle) begin
+        @(negedge clk_core);
+    end
+    step($sformatf("port %0d relocked back %0d cycles after the wrong sample", port, last_relock[port] - wrong_cycle));
+
+    // Follow the records that the port takes once the correct state is in use
+    watch_port = port;
+    watch_from = window_end[port] + 1;
+    watch_taken = 0;
+    watch_left = 0;
+    wait_cycles(5000);
+    check_waits($sformatf("port %0d back from 20 us ahead", port));
+    sampling_low = 0;
+    finish_traffic("relock ahead and back");
+    if (watch_left != watch_taken || watch_taken < 100) begin
+        fail($sformatf("port %0d took %0d records after it relocked back, and %0d of them left on out_*",
+                       port, watch_taken, watch_left));
+    end
+    step($sformatf("%0d of %0d records taken after the relock back left on out_*", watch_left, watch_taken));
+    watch_port = -1;
+endtask
+
+// Relocks under line-rate traffic
+task automatic test_relock();
+    relock_after_step(450, 900, 20000);
+    bench_start();
+    relock_ahead_and_back(9);
+    bench_start();
+    relock_after_step(20000, 45000, 5000);
 endtask

@@ -4,6 +4,7 @@ localparam logic [55:0] NOMINAL_STEP = {24'd69905, 32'h1111_1111};
 localparam logic [63:0] CYCLE_UNITS = 64'd69905;
 localparam int RING = 4096;
 localparam int SERVO_WINDOW = 48;
+localparam int BEHIND_MARGIN = 64;
 
 // What the bench expects of a record: an EITHER record falls near a configuration change, a
 // sample or a join, where the ports alone cannot tell whether it is accepted or dropped.
@@ -55,6 +56,8 @@ logic [63:0] bound_high [PORTS];
 logic [63:0] bound_low [PORTS];
 logic [63:0] raise_ahead [PORTS];
 logic        may_drop_output [PORTS];
+logic        behind_possible [PORTS];
+logic        drops_possible [PORTS];
 
 // Scoreboard
 entry_t      ring [PORTS][RING];
@@ -67,6 +70,7 @@ logic        previous_definite [PORTS];
 int          transferred [PORTS];
 int          emitted [PORTS];
 int          late_expected [PORTS];
+int          vanished [PORTS];
 int          absent_expected [PORTS];
 int          records_out;
 int          records_out_total = 0;
@@ -86,6 +90,15 @@ int          probe_port;
 int          probe_limit;
 int          probe_worst;
 int          latency_last [PORTS];
+int          wait_worst [PORTS];
+int          wait_worst_cycle [PORTS];
+int          wait_limit = 0;
+logic        wait_reported;
+int          last_relock [PORTS];
+int          watch_port = -1;
+int          watch_from;
+int          watch_taken;
+int          watch_left;
 
 // Traffic generators
 int          traffic_mode [PORTS];
@@ -101,6 +114,7 @@ logic        oneshot_valid [PORTS];
 logic [63:0] oneshot_stamp [PORTS];
 logic        present_valid [PORTS];
 logic        present_punctual [PORTS];
+logic        present_spaced [PORTS];
 logic [63:0] present_stamp [PORTS];
 logic [47:0] present_descriptor [PORTS];
 int          sequence_number [PORTS];
@@ -274,6 +288,36 @@ function automatic void push_entry(input int port, input entry_t record);
     end
 endfunction
 
+// After a relock, a record below the last record out may be dropped as late while its port is
+// behind, or at the output stage once the port is present again. The margin covers the records
+// that other ports send while this one travels to the late check and the output stage.
+function automatic logic behind(input int port, input entry_t record);
+    logic [63:0] reach;
+    logic [63:0] lowest;
+    if (!last_out_valid || core_idle_limit == 0) begin
+        return 1'b0;
+    end
+    reach = last_out_time + cycles_to_units(BEHIND_MARGIN);
+    lowest = record.two_states && earlier(record.common_after, record.common_before) ? record.common_after : record.common_before;
+    return earlier(lowest, reach);
+endfunction
+
+// Note how long a record has waited at the pins since its local time reached its stamp
+function automatic void note_wait(input int port, input logic [63:0] stamp);
+    int waited;
+    waited = int'((local_now[port] - stamp) / CYCLE_UNITS);
+    if (waited > wait_worst[port]) begin
+        wait_worst[port] = waited;
+        wait_worst_cycle[port] = cycle;
+    end
+    if (wait_limit > 0 && waited > wait_limit && !wait_reported) begin
+        errors++;
+        wait_reported = 1'b1;
+        $display("ERROR at %0.1f ns: a record of port %0d has waited %0d cycles at the pins, more than %0d",
+                 $realtime, port, waited, wait_limit);
+    end
+endfunction
+
 function automatic void record_transferred(input int port, input logic [63:0] stamp, input logic [47:0] descriptor);
     entry_t record;
     logic [1:0] age_before;
@@ -283,6 +327,9 @@ function automatic void record_transferred(input int port, input logic [63:0] st
         $display("trace %0d: port %0d takes %0h at local 0x%016h", cycle, port, descriptor, stamp);
     end
     transferred[port]++;
+    if (port == watch_port && cycle >= watch_from) begin
+        watch_taken++;
+    end
     record.descriptor = descriptor;
     record.stamp = stamp;
     record.cycle = cycle;
@@ -311,6 +358,14 @@ function automatic void record_transferred(input int port, input logic [63:0] st
             record.kind = CLASS_ACCEPT;
         end else begin
             record.kind = CLASS_EITHER;
+        end
+        if (behind_possible[port] && record.kind == CLASS_ACCEPT) begin
+            if (behind(port, record)) begin
+                record.kind = CLASS_EITHER;
+                drops_possible[port] = 1'b1;
+            end else begin
+                behind_possible[port] = 1'b0;
+            end
         end
     end
     if (record.kind == CLASS_ACCEPT || record.kind == CLASS_EITHER) begin
@@ -346,7 +401,7 @@ function automatic void drop_head(input int port, input logic counted);
         end
         CLASS_LATE:   late_expected[port]++;
         CLASS_ABSENT: absent_expected[port]++;
-        default:      ;
+        default:      vanished[port]++;
     endcase
 endfunction
 
@@ -407,6 +462,9 @@ function automatic void record_out(input logic [3:0] port, input logic [63:0] co
         end
     end
     latency_last[port] = cycle - record.cycle;
+    if (int'(port) == watch_port && record.cycle >= watch_from && counted) begin
+        watch_left++;
+    end
     port_last_out[port] = common;
     port_last_out_valid[port] = 1'b1;
     last_out_time = common;
@@ -505,6 +563,18 @@ function automatic void predict_sample(input int port, input logic [63:0] local_
                 ring[port][i].kind = CLASS_EITHER;
             end
         end
+    end
+
+    // Let a relock discard every record that the port still holds, and let its new records fall behind
+    if (relocked && port_servo_old[port].locked) begin
+        for (int i = ring_head[port]; i != ring_tail[port]; i = (i + 1) % RING) begin
+            if (ring[port][i].kind == CLASS_ACCEPT) begin
+                ring[port][i].kind = CLASS_EITHER;
+            end
+        end
+        drops_possible[port] = 1'b1;
+        behind_possible[port] = 1'b1;
+        last_relock[port] = cycle;
     end
 endfunction
 
@@ -656,8 +726,12 @@ function automatic void clear_core_state();
         emitted[k] = 0;
         late_expected[k] = 0;
         absent_expected[k] = 0;
+        vanished[k] = 0;
         previous_valid[k] = 1'b0;
         port_last_out_valid[k] = 1'b0;
+        behind_possible[k] = 1'b0;
+        drops_possible[k] = 1'b0;
+        last_relock[k] = -1;
     end
     records_out = 0;
     samples_sent = 0;
@@ -738,6 +812,8 @@ task automatic bench_start();
         traffic_stamp[k] = 64'd0;
         oneshot_valid[k] = 1'b0;
         present_valid[k] = 1'b0;
+        present_spaced[k] = 1'b0;
+        wait_worst[k] = 0;
         sequence_number[k] = 0;
     end
     rst_core_n = 1'b0;
@@ -831,6 +907,7 @@ always @(negedge clk_core) begin
             if (oneshot_valid[k]) begin
                 present_stamp[k] = oneshot_stamp[k];
                 present_punctual[k] = 1'b0;
+                present_spaced[k] = 1'b0;
                 oneshot_valid[k] = 1'b0;
                 start = 1'b1;
             end else if (traffic_left[k] != 0) begin
@@ -849,6 +926,7 @@ always @(negedge clk_core) begin
                 endcase
                 if (start) begin
                     present_punctual[k] = traffic_mode[k] != MODE_SPACED;
+                    present_spaced[k] = traffic_mode[k] == MODE_SPACED;
                     if (traffic_mode[k] == MODE_SPACED) begin
                         present_stamp[k] = traffic_stamp[k];
                         traffic_stamp[k] = traffic_stamp[k] + traffic_spacing[k];
@@ -870,6 +948,9 @@ always @(negedge clk_core) begin
         cap_valid[k] <= present_valid[k];
         cap_timestamp[64 * k +: 64] <= present_stamp[k];
         cap_descriptor[48 * k +: 48] <= present_descriptor[k];
+        if (present_valid[k] && present_spaced[k]) begin
+            note_wait(k, present_stamp[k]);
+        end
         if (present_valid[k] && cap_ready[k] === 1'b1 && bench_ready) begin
             present_valid[k] = 1'b0;
             traffic_next[k] = cycle + traffic_interval[k];

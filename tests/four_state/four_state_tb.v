@@ -47,6 +47,14 @@ module four_state_tb;
     integer errors = 0;
     integer checked = 0;
     reg judging = 1'b0;
+    reg [63:0] local_time = 64'h0000_1000_0000_0000;
+    reg [31:0] status = 32'h0;
+    integer polls;
+
+    // Count local time in the units of the interface
+    always @(negedge clk_core) begin
+        local_time <= local_time + 64'd69905;
+    end
 
     // Check the control outputs at every falling core edge once reset has acted
     always @(negedge clk_core) begin
@@ -70,7 +78,7 @@ module four_state_tb;
         @(negedge hclk);
         hresetn = 1'b1;
         rst_core_n = 1'b1;
-        $display("resets released, watching the outputs for 400 core cycles");
+        $display("resets released, watching the outputs");
         repeat (40) @(negedge hclk);
 
         // Read the identifier and check the read data too
@@ -89,6 +97,64 @@ module four_state_tb;
         end else begin
             $display("ID reads 0x%h", hrdata);
         end
+        repeat (300) @(negedge clk_core);
+
+        // Enable port 0 alone and wait for the configuration
+        $display("enabling port 0 alone");
+        @(negedge hclk);
+        hsel = 1'b1;
+        haddr = 12'h02C;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
+        hwdata = 32'h0000_0001;
+        @(negedge hclk);
+
+        // The transfer starts a few cycles after the write, so poll only once it is under way
+        repeat (4) @(negedge hclk);
+        polls = 0;
+        status = 32'h0;
+        while (status[3:0] !== 4'b1000 && polls < 100) begin
+            hsel = 1'b1;
+            haddr = 12'h008;
+            htrans = 2'b10;
+            @(negedge hclk);
+            hsel = 1'b0;
+            htrans = 2'b00;
+            @(negedge hclk);
+            while (hreadyout === 1'b0) begin
+                @(negedge hclk);
+            end
+            status = hrdata;
+            polls = polls + 1;
+        end
+        $display("STATUS reads 0x%h after %0d polls", status, polls);
+
+        // Lock port 0 with one sync sample
+        @(negedge clk_core);
+        sync_valid = 1'b1;
+        sync_port = 4'd0;
+        sync_local_time = local_time;
+        sync_master_time = 64'h0123_4567_0000_0000;
+        @(negedge clk_core);
+        sync_valid = 1'b0;
+        repeat (100) @(negedge clk_core);
+
+        // Send records on port 0 and on port 9, which is disabled, in every cycle
+        // Port 9 lies in the other half of the tree, so that its key meets port 0's records at the root.
+        $display("records on port 0 and on disabled port 9 for 600 core cycles");
+        cap_valid = 16'h0201;
+        repeat (600) begin
+            cap_timestamp[63:0] = local_time;
+            cap_timestamp[639:576] = local_time;
+            cap_descriptor[47:0] = local_time[47:0];
+            cap_descriptor[479:432] = local_time[47:0];
+            @(negedge clk_core);
+        end
+        cap_valid = 16'h0;
         repeat (300) @(negedge clk_core);
         $display("%0d cycles checked, %0d with an unknown control output", checked, errors);
         if (errors == 0) begin

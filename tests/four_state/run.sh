@@ -1,11 +1,12 @@
 #!/bin/bash
 # Four-state reset check in Icarus
-# Usage: tests/four_state/run.sh [ROOT], where ROOT holds the rtl/ to check (default: this checkout).
+# Usage: tests/four_state/run.sh [ROOT [OUT]], where ROOT holds the rtl/ to check (default: this checkout)
+# and OUT takes the build and log (default: build/tb/four_state).
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")/../.." && pwd)
 root=$(cd "${1:-$here}" && pwd)
-out=$here/build/tb/four_state
+out=${2:-$here/build/tb/four_state}
 mkdir -p "$out"
 
 # Compile the design, the macro and cell models and the bench
