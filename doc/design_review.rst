@@ -6,7 +6,7 @@ before any design work began. The review worked concrete cases through it step
 by step, recomputed its area, pin counts and timing budgets across boundaries
 and corners, checked the clock and power plans and the design's own hazards,
 and kept only faults that it could show with a failing case. Findings R11 to
-R14 came from a second reading of the corrected specification. Every fix below
+R15 came from a second reading of the corrected specification. Every fix below
 is part of the design, and no requirement was eased.
 
 Later work found further faults, each with a failing case of its own. The
@@ -14,7 +14,9 @@ Murphi models of the leaf protocol and the merge node found C1 to C4 before
 the merge's RTL was written. The top-level testbench found B1 to B3, and the
 first synthesis and placement found L1 and L2, the top's first global
 route found L3, and the top's routed timing found L4. Each changed the design or its floorplan, and each went
-through the same review.
+through the same review. The rules that answered R15 were reviewed in turn,
+from the requirements and the changed specification alone, which gave J1 to
+J10.
 
 The review did not cover the node loop and the multiply-add at gate level, the
 SLVT share, the counter widths, split AHB-Lite reads of 64-bit values, or the
@@ -176,6 +178,22 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
      - ``ALLOWANCE[k]`` plus the arrival skew between ports must stay below
        3.44 us (128 records at line rate), a limit stated with the register.
      - ``merge``: every FIFO full behind a port with a long allowance
+   * - R15. A relock ahead and back holds the port
+     - Port p takes one sample whose master time is 20 us too high and
+       relocks 20 us ahead, and 500 cycles later a correct sample relocks it
+       back. Its bound fell by the step while the records converted with the
+       bad offset stayed queued ahead of its new ones, so ``cap_ready`` stayed
+       low for over 5,000 cycles and its punctual records were dropped at the
+       output. A step of master time back, with the ports relocking one by
+       one, stopped the merge in the same way.
+     - serious
+     - A relock is a leave and a join. A join discards the port's records
+       converted before it that are still in the normalizer or the merge,
+       and a port whose bound lies more than its allowance plus
+       ``RELOCK_LIMIT`` below the last record out is behind: absent at its
+       leaf, with its records below that time late.
+     - ``relock``: a step back with dense and with sparse samples, and a
+       relock ahead and back
    * - M1. ``LEAF_DEPTH`` equal to the credit loop
      - Any stage on the leaf or credit path makes one port alone supply 4
        records in 5 cycles.
@@ -237,8 +255,8 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
      - A port relocked below records that its leaf still held, so its new
        records ordered before its own older ones.
      - serious
-     - The held records leave first, and the new lower records are dropped
-       and counted at the output stage.
+     - A relock is a join, which discards the records that the port still
+       holds (R15).
      - ``output``: a port that joins below what has left
    * - C4. Join below what has left
      - A port joined below records that other ports had already sent. Its
@@ -249,6 +267,87 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
        dropped (*Interface*, section "Bounds and the late check").
      - ``output``: a port that joins below what has left, and a small idle
        limit lets a late join through after an idle time
+   * - J1. A port stays behind for good
+     - A port whose records lag the others by more than the merge does,
+       within its allowance, joined with a bound below the last record out.
+       Under a first rule (behind when ``A`` is below the last record out),
+       it stayed behind while the others sent, and none of its records left.
+     - serious
+     - A port is behind only when ``A`` lies more than its allowance plus
+       ``RELOCK_LIMIT`` below the last record out, that is on another time
+       scale.
+     - ``relock``; ``merge``: every FIFO full behind a port with a long
+       allowance
+   * - J2. A join discards good records
+     - After a step back, a relocking port's old-scale records were on the
+       scale of the ports not yet relocked and would have left in order. The
+       join discards them too (1 to 8 records at the reset allowance).
+     - minor
+     - No fix. The join cannot tell good records from bad ones, and a rule
+       keyed to the last record out would need that time at every leaf. The
+       limit is stated in *Interface*, section "Bounds and the late check".
+     - ``relock``, its counter checks
+   * - J3. Records above the leaf escape the discard
+     - Port 0 relocked ahead beside a disabled port 1. Its records passed the
+       absent leaf into their level-1 node and waited there, and the
+       discarded and new records stayed stuck behind them for the size of
+       the step.
+     - serious
+     - ``leaf_discard`` marks the port's records in every node buffer on its
+       leaf's path as well, matched on their port bits.
+     - RTL harness of the merge's marks (not in the bench); ``relock``
+   * - J4. No time out yet
+     - With no valid time at the output stage (before the first record out,
+       after ``IDLE_LIMIT`` expires, or with ``IDLE_LIMIT`` = 0), no port is
+       behind, and a port that joined far below the others held them as
+       before.
+     - serious
+     - No fix in the hardware, which has no other reference for the merge's
+       scale. The limit is stated in *Interface*.
+     - none
+   * - J5. A step of master time forward
+     - The ports that relock first wait for the others' bounds, and with
+       samples 20,000 or more cycles apart their ``cap_ready`` falls.
+     - serious
+     - No fix. A port cannot tell this step from R15's wrong relock ahead
+       without a vote among ports. The limit is stated in *Interface*.
+     - none
+   * - J6. Drop rule for joining ports lost
+     - The changed text said that only discarded records and records below
+       the last record out are dropped. A port that joins above it can still
+       meet another port's record that entered a shared node while it was
+       absent.
+     - serious
+     - The rule for joining ports is restored, and covers a port that stops
+       being behind.
+     - ``output``: a port that joins below what has left
+   * - J7. Behind against the leaf rule
+     - A behind port was to send ``leaf_absent`` while its records, below the
+       last record out, were upstream of its leaf, against rule C1.
+     - minor
+     - A behind port's records below the last time out are late at the late
+       check, so none is upstream while it is absent.
+     - ``relock``
+   * - J8. ``IDLE_LIMIT`` = 0 wording
+     - The text said both that every record is emitted and that a discarded
+       record is always dropped.
+     - minor
+     - Every record that is not discarded is emitted, and ``OUTPUT_DROPPED``
+       counts discarded records too.
+     - ``output``: order check off
+   * - J9. Drops in the wrong place
+     - A behind port's records were sent through the tree to be dropped at
+       the output, where the requirements give the late check that job.
+     - minor
+     - Fixed with J7.
+     - ``relock``
+   * - J10. Budgets and figures
+     - ``leaf_discard`` had no port budget of its class, and the merge's flop
+       counts were stale.
+     - minor
+     - ``leaf_discard`` takes the leaf inputs' budget, and the figures follow
+       the synthesis of commit 0c492c9.
+     - sign-off of the merge on the rebuild
    * - B1. Bound-budget assertion from a random start
      - The assertion on the bound's age judged registers that held a random
        start state before the reset had acted, and failed.

@@ -271,8 +271,10 @@ bound on the other side, and records leave in order of common time, then port
 number.
 
 Every entry slot of the leaves and nodes, and the root's output register,
-loads through its own clock gate instead of a hold multiplexer. At
-``NODE_DEPTH`` 2 the merge has 10,608 flops and 93 clock gates.
+loads through its own clock gate instead of a hold multiplexer. Only the
+discard mark of each slot loads without a gate, because a discard must reach
+slots whose data stay put. At ``NODE_DEPTH`` 2 the merge has 10,717 flops and
+93 clock gates.
 
 Leaf rules
 ^^^^^^^^^^
@@ -591,10 +593,12 @@ Clock-gated slots brought it to 38,197 (*Merge first synthesis*).
      - 117
    * - counts, absent flags and credit registers
      - 138
+   * - discard marks, one a slot, and the ``leaf_discard`` input registers
+     - 109
    * - reset synchronizer
      - 5
    * - total
-     - 10,608
+     - 10,717
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +619,7 @@ Clock-gated slots brought it to 38,197 (*Merge first synthesis*).
 The merge's core is 507.168 um wide, so it needs 28.78 um of height, rounded
 up to 107 rows. With one row of inset above and below, the outline is
 508.032 x 29.43 um. The two synchronizer flops of the reset synchronizer stay
-off the scan chains, so 10,606 of the 10,608 flops are scan flops.
+off the scan chains, so 10,715 of the 10,717 flops are scan flops.
 
 The top's own logic came in 2.8 times over its estimate, mainly in the
 registers of the crossings: the two 1,825-bit snapshot banks, the 753-bit send
@@ -881,9 +885,9 @@ boundary registers of all partitions lie within 30 ps of each other, with the
 merge the earliest by 0 to 30 ps. The top's tree is balanced to each
 partition's own insertion as its abstract reports it.
 
-An early merge works for hold on the 1,824 leaf-bus bits that it captures and
-against hold on the 133 bits that it launches (16 credits and the 117-bit
-merged record). The 133 paths that the merge launches may need hold buffers
+An early merge works for hold on the 1,840 leaf-bus bits that it captures and
+against hold on the 134 bits that it launches (16 credits and the 118-bit
+merged record). The 134 paths that the merge launches may need hold buffers
 at FF, and the top counts up to three a path, about 400 cells.
 
 The macros' clock pins join the normalizer's register tree after that tree
