@@ -113,7 +113,8 @@ module normalizer_late_check (
     // Register the outcome of each record
     // A record taken before the first bound loads the bound with its own time,
     // so it does not hold the leaf key in the next cycle. The leaf port sends
-    // that bound instead of a key loaded while the port was absent.
+    // that bound instead of a key loaded while the port was absent. The last
+    // record converted before a join is discarded, so it holds nothing either.
     always @(posedge clk) begin : outcome
         integer k;
 
@@ -128,7 +129,7 @@ module normalizer_late_check (
                 accepted[k] <= take_record & result_select[k];
                 late[k] <= drop_late & result_select[k];
                 absent[k] <= drop_absent & result_select[k];
-                record_pending[k] <= (take_record & established & result_select[k]) | accepted[k] | holds_records[k];
+                record_pending[k] <= (take_record & established & !rejoin_late[k] & result_select[k]) | (accepted[k] & !mark_stale[k]) | holds_records[k];
                 mark_stale[k] <= rejoin_late[k];
             end
         end

@@ -141,28 +141,33 @@ module normalizer_skew_fifo (
         endcase
     end
 
-    always @(posedge clk) begin
-        if (rst) begin
-            free_count <= CAPACITY;
-            holding <= 1'b0;
-        end else begin
-            free_count <= free_count_next;
-            holding <= free_count_next != CAPACITY;
-        end
-    end
-
     // Count the records written before the mark
     // Stale records are the oldest, so they leave first and the count falls
     // with each pop until the head is a record written after the mark.
     reg [7:0] stale_count;
+    reg [7:0] stale_count_next;
 
+    always @(*) begin
+        if (mark_stale) begin
+            stale_count_next = CAPACITY - free_count_next;
+        end else if (head_pop && stale_count != 8'd0) begin
+            stale_count_next = stale_count - 8'd1;
+        end else begin
+            stale_count_next = stale_count;
+        end
+    end
+
+    // Flag a record that will be kept
+    // Stale records leave with a discard, so only the others hold the leaf key.
     always @(posedge clk) begin
         if (rst) begin
+            free_count <= CAPACITY;
             stale_count <= 8'd0;
-        end else if (mark_stale) begin
-            stale_count <= CAPACITY - free_count_next;
-        end else if (head_pop && stale_count != 8'd0) begin
-            stale_count <= stale_count - 8'd1;
+            holding <= 1'b0;
+        end else begin
+            free_count <= free_count_next;
+            stale_count <= stale_count_next;
+            holding <= (CAPACITY - free_count_next) != stale_count_next;
         end
     end
 
