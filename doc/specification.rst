@@ -280,8 +280,8 @@ Leaf rules
 ^^^^^^^^^^
 
 The Murphi models of the leaf protocol and of one merge node (*Merge models*)
-found four sequences that broke the order or lost a record. Each led to a rule
-that the RTL keeps:
+found sequences that broke the order or lost a record. Each led to a rule that
+the RTL keeps:
 
 * A port sends ``leaf_absent`` only once none of its records is left upstream
   of its leaf. Before this rule, a port that went absent while a record waited
@@ -294,6 +294,11 @@ that the RTL keeps:
   or the merge, and they leave ahead of every other record. Before this rule,
   records converted with the old offset stayed ahead of the port's new
   records, so a relock ahead and back held the port for the size of the step.
+* A join forgets the port's last key. In the join gap the port is absent
+  while only records to be discarded are upstream, and a discarded record
+  never becomes the key that the port repeats while a later record waits.
+  Before this rule, a relocked port went on showing its old key above its
+  new records.
 * A port that is behind is absent at its leaf, and its records below the
   last record out are dropped as late, so none of them is upstream of its
   leaf while it sends ``leaf_absent``.

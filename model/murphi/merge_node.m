@@ -2,10 +2,12 @@
 
 const
   TMAX : 2;
-  LEAF_DEPTH : 4;
+  LEAF_DEPTH : 2;
   NODE_DEPTH : 2;
-  BOUND_CHOICE : TMAX+1;
-  ABSENT_CHOICE : 2*TMAX+2;
+  DISCARD_CHOICE : TMAX+1;
+  BOUND_CHOICE : TMAX+2;
+  ABSENT_CHOICE : 2*TMAX+3;
+  PULSE_CHOICE : 2*TMAX+4;
 
 type
   port_t : 0..1;
@@ -17,12 +19,19 @@ type
   -- Order key of (time, port): 0 is none, else 2 * time + port + 1
   order_t : 0..2*TMAX+2;
 
-  -- Transfer on a leaf's pins in one cycle: a record at time c, a bound at
-  -- time c-BOUND_CHOICE (a join when the port is absent), or absent
-  choice_t : 0..ABSENT_CHOICE;
+  -- Transfer on a leaf's pins in one cycle: a record at time c, a record
+  -- with leaf_discard, a bound at time c-BOUND_CHOICE (a join when the port
+  -- is absent), absent, or absent with leaf_discard. A discarded record
+  -- carries no time, so any compare that read one would stop the check.
+  choice_t : 0..PULSE_CHOICE;
+
+  slot_t : record
+    time : time_t;
+    discarded : boolean;
+  end;
 
   leaf_t : record
-    value : array [0..LEAF_DEPTH-1] of time_t;
+    value : array [0..LEAF_DEPTH-1] of slot_t;
     count : leaf_count_t;
     absent : boolean;
   end;
@@ -30,6 +39,7 @@ type
   entry_t : record
     time : time_t;
     port : port_t;
+    discarded : boolean;
   end;
 
   node_t : record
@@ -50,6 +60,7 @@ type
     high_water : order_t;
     taken_last : order_t;
     held : array [port_t] of held_t;
+    marked : array [port_t] of held_t;
     supplied : boolean;
     both_absent : boolean;
   end;
@@ -70,12 +81,25 @@ begin
   return b;
 end;
 
+function is_record(c : choice_t) : boolean;
+begin
+  return c < BOUND_CHOICE;
+end;
+
+function is_pulse(c : choice_t) : boolean;
+begin
+  return c = DISCARD_CHOICE | c = PULSE_CHOICE;
+end;
+
 -- Valid transfers: records need a free leaf entry, keys never fall, and a
--- port joins only above every record sent so far
+-- port joins only above every record sent so far. leaf_discard may come at
+-- any time.
 function allowed(s : system_t; p : port_t; c : choice_t) : boolean;
 begin
-  if c < BOUND_CHOICE then
+  if c < DISCARD_CHOICE then
     return s.source[p].present & c >= s.source[p].bound & s.leaf[p].count < LEAF_DEPTH;
+  elsif c = DISCARD_CHOICE then
+    return s.leaf[p].count < LEAF_DEPTH;
   elsif c < ABSENT_CHOICE then
     if s.source[p].present then
       return c - BOUND_CHOICE >= s.source[p].bound;
@@ -85,11 +109,27 @@ begin
   return true;
 end;
 
--- Right child wins: an absent key loses, the left child wins a tie
+function absent_key(l : leaf_t) : boolean;
+begin
+  return l.count = 0 & l.absent;
+end;
+
+function discarded_head(l : leaf_t) : boolean;
+begin
+  return l.count > 0 & l.value[0].discarded;
+end;
+
+-- Right child wins: a discarded record wins, an absent key loses, and the
+-- left child wins a tie
 function right_wins(s : system_t) : boolean;
 begin
-  return !(s.leaf[1].count = 0 & s.leaf[1].absent)
-         & ((s.leaf[0].count = 0 & s.leaf[0].absent) | s.leaf[1].value[0] < s.leaf[0].value[0]);
+  if discarded_head(s.leaf[0]) then
+    return false;
+  elsif discarded_head(s.leaf[1]) then
+    return true;
+  end;
+  return !absent_key(s.leaf[1])
+         & (absent_key(s.leaf[0]) | s.leaf[1].value[0].time < s.leaf[0].value[0].time);
 end;
 
 function records_of(s : system_t; p : port_t) : held_t;
@@ -107,32 +147,81 @@ begin
   return total;
 end;
 
+-- Discarded records of one port in its leaf and the node
+function discarded_of(s : system_t; p : port_t) : held_t;
+var
+  total : held_t;
+begin
+  total := 0;
+  for i : 0..LEAF_DEPTH-1 do
+    if i < s.leaf[p].count then
+      if s.leaf[p].value[i].discarded then
+        total := total + 1;
+      end;
+    end;
+  end;
+  for i : 0..NODE_DEPTH-1 do
+    if i < s.node.count then
+      if s.node.value[i].port = p & s.node.value[i].discarded then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
 function empty(s : system_t) : boolean;
 begin
   return s.leaf[0].count = 0 & s.leaf[1].count = 0 & s.node.count = 0;
 end;
 
--- The node's key orders no later than any record that can still pass it
+-- The node's first key that is not a discarded record orders no later than
+-- any record that can still pass it, discarded records aside
 function node_key_is_bound(s : system_t) : boolean;
 var
   key : order_t;
+  first : 0..NODE_DEPTH;
 begin
-  if s.node.count = 0 & s.node.absent then
-    return true;
+  first := NODE_DEPTH;
+  for i : 0..NODE_DEPTH-1 do
+    if first = NODE_DEPTH & i < s.node.count then
+      if !s.node.value[i].discarded then
+        first := i;
+      end;
+    end;
   end;
-  key := order(s.node.value[0].time, s.node.value[0].port);
+  if first = NODE_DEPTH then
+    if s.node.count > 0 | s.node.absent then
+      return true;
+    end;
+    first := 0;
+  end;
+  key := order(s.node.value[first].time, s.node.value[first].port);
   for p : port_t do
     for i : 0..LEAF_DEPTH-1 do
       if i < s.leaf[p].count then
-        if order(s.leaf[p].value[i], p) < key then
+        if !s.leaf[p].value[i].discarded & order(s.leaf[p].value[i].time, p) < key then
           return false;
         end;
       end;
     end;
   end;
-  for i : 1..NODE_DEPTH-1 do
-    if i < s.node.count then
-      if order(s.node.value[i].time, s.node.value[i].port) < key then
+  for i : 0..NODE_DEPTH-1 do
+    if i > first & i < s.node.count then
+      if !s.node.value[i].discarded & order(s.node.value[i].time, s.node.value[i].port) < key then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Discarded records sit ahead of every other record in a leaf
+function discards_lead(l : leaf_t) : boolean;
+begin
+  for i : 0..LEAF_DEPTH-1 do
+    if i > 0 & i < l.count then
+      if l.value[i].discarded & !l.value[i-1].discarded then
         return false;
       end;
     end;
@@ -149,6 +238,7 @@ var
   take : boolean;
   incoming : entry_t;
   incoming_absent : boolean;
+  arriving : slot_t;
   popped : boolean;
   key : order_t;
 begin
@@ -158,15 +248,21 @@ begin
   -- Note whether both leaves offer a record or nothing at all
   s.supplied := (s.leaf[0].count > 0 | s.leaf[0].absent) & (s.leaf[1].count > 0 | s.leaf[1].absent)
                 & (s.leaf[0].count > 0 | s.leaf[1].count > 0);
-  s.both_absent := s.leaf[0].count = 0 & s.leaf[0].absent & s.leaf[1].count = 0 & s.leaf[1].absent;
+  s.both_absent := absent_key(s.leaf[0]) & absent_key(s.leaf[1]);
 
   -- Check the record that the parent takes
   popped := parent_pop & s.node.count > 0;
   if popped then
-    key := order(s.node.value[0].time, s.node.value[0].port);
-    assert key >= s.taken_last "record out of order";
-    s.taken_last := key;
-    s.held[s.node.value[0].port] := s.held[s.node.value[0].port] - 1;
+    alias head : s.node.value[0] do
+    if head.discarded then
+      s.marked[head.port] := s.marked[head.port] - 1;
+    else
+      key := order(head.time, head.port);
+      assert key >= s.taken_last "record out of order";
+      s.taken_last := key;
+    end;
+    s.held[head.port] := s.held[head.port] - 1;
+    end;
   end;
 
   -- Compare the registered leaf keys and take a record while the count allows
@@ -178,11 +274,14 @@ begin
   take := s.leaf[winner].count > 0 & s.node.count < NODE_DEPTH;
   pop[0] := take & winner = 0;
   pop[1] := take & winner = 1;
-  incoming_absent := winner = 0 & s.leaf[0].count = 0 & s.leaf[0].absent;
+  incoming_absent := winner = 0 & absent_key(s.leaf[0]);
   undefine incoming;
   if !incoming_absent then
-    incoming.time := s.leaf[winner].value[0];
     incoming.port := winner;
+    incoming.discarded := discarded_head(s.leaf[winner]);
+    if !incoming.discarded then
+      incoming.time := s.leaf[winner].value[0].time;
+    end;
   end;
 
   -- Shift the node on a pop and fill its free slots from the winner
@@ -209,43 +308,55 @@ begin
   -- Shift each leaf on a pop and fill its free slots from the pins
   for p : port_t do
     alias leaf : s.leaf[p]; transfer : choice[p]; source : s.source[p] do
+    undefine arriving;
+    if transfer < DISCARD_CHOICE then
+      arriving.time := transfer;
+      arriving.discarded := false;
+    elsif transfer < ABSENT_CHOICE & transfer > DISCARD_CHOICE then
+      arriving.time := transfer - BOUND_CHOICE;
+    end;
     for i : 0..LEAF_DEPTH-1 do
       if pop[p] then
         if i + 1 < leaf.count then
           leaf.value[i] := leaf.value[i+1];
-        elsif transfer < BOUND_CHOICE then
-          leaf.value[i] := transfer;
-        elsif transfer < ABSENT_CHOICE then
-          leaf.value[i] := transfer - BOUND_CHOICE;
         else
-          undefine leaf.value[i];
+          leaf.value[i] := arriving;
         end;
       elsif i >= leaf.count then
-        if transfer < BOUND_CHOICE then
-          leaf.value[i] := transfer;
-        elsif transfer < ABSENT_CHOICE then
-          leaf.value[i] := transfer - BOUND_CHOICE;
-        else
-          undefine leaf.value[i];
-        end;
+        leaf.value[i] := arriving;
       end;
     end;
     if leaf.count = 0 | (pop[p] & leaf.count = 1) then
-      leaf.absent := transfer = ABSENT_CHOICE;
+      leaf.absent := transfer >= ABSENT_CHOICE;
     end;
-    if transfer < BOUND_CHOICE & !pop[p] then
+    if is_record(transfer) & !pop[p] then
       leaf.count := leaf.count + 1;
       s.held[p] := s.held[p] + 1;
-    elsif transfer < BOUND_CHOICE then
+    elsif is_record(transfer) then
       s.held[p] := s.held[p] + 1;
     elsif pop[p] then
       leaf.count := leaf.count - 1;
     end;
 
+    -- Mark every record held, and the one arriving, on leaf_discard
+    if is_pulse(transfer) then
+      for i : 0..LEAF_DEPTH-1 do
+        if i < leaf.count then
+          if isundefined(leaf.value[i].discarded) | !leaf.value[i].discarded then
+            leaf.value[i].discarded := true;
+            undefine leaf.value[i].time;
+            s.marked[p] := s.marked[p] + 1;
+          end;
+        end;
+      end;
+    end;
+
     -- Follow the port's own bound
-    if transfer < BOUND_CHOICE then
+    if transfer < DISCARD_CHOICE then
       source.bound := transfer;
       s.high_water := max_order(s.high_water, order(transfer, p));
+    elsif transfer = DISCARD_CHOICE then
+      -- A discarded record leaves the bound as it was
     elsif transfer < ABSENT_CHOICE then
       source.present := true;
       source.bound := transfer - BOUND_CHOICE;
@@ -262,11 +373,17 @@ begin
       undefine s.node.value[i];
     end;
   end;
+  if s.node.count = 0 then
+    undefine s.node.value[0].discarded;
+  end;
   for p : port_t do
     for i : 1..LEAF_DEPTH-1 do
       if i >= s.leaf[p].count then
         undefine s.leaf[p].value[i];
       end;
+    end;
+    if s.leaf[p].count = 0 then
+      undefine s.leaf[p].value[0].discarded;
     end;
   end;
 end;
@@ -279,6 +396,7 @@ begin
     system.leaf[p].count := 0;
     system.leaf[p].absent := true;
     system.held[p] := 0;
+    system.marked[p] := 0;
   end;
   system.node.count := 0;
   system.node.absent := true;
@@ -301,6 +419,18 @@ end;
 invariant "no loss or duplication"
   forall p : port_t do
     records_of(system, p) = system.held[p]
+  end;
+
+-- Every record marked in a leaf stays marked until the parent takes it
+invariant "discard marks kept"
+  forall p : port_t do
+    discarded_of(system, p) = system.marked[p]
+  end;
+
+-- Discarded records lead their leaf, so only the head's mark matters
+invariant "discards lead"
+  forall p : port_t do
+    discards_lead(system.leaf[p])
   end;
 
 -- The node presents a key that no later record undercuts
