@@ -431,7 +431,6 @@ module normalizer (
                 .clk             (clk_core),
                 .rst             (rst),
                 .absent          (!bound_valid[q] | behind[q]),
-                .bound_valid     (bound_valid[q]),
                 .bound           (bound[64*q +: 64]),
                 .record_pending  (record_pending[q]),
                 .joined          (mark_stale[q]),

@@ -6,7 +6,6 @@ module normalizer_leaf_port #(
     input  wire         clk,
     input  wire         rst,
     input  wire         absent,
-    input  wire         bound_valid,
     input  wire [63:0]  bound,
     input  wire         record_pending,
     input  wire         joined,
@@ -44,22 +43,11 @@ module normalizer_leaf_port #(
         end
     end
 
-    // Keep the last key shown for a kept record or a valid bound
-    // A discarded record never sets it, and a join forgets it at the first
-    // bound after the join, since the port's new records may lie below it.
-    reg [63:0] held_key;
-
-    always @(posedge clk) begin
-        if (send_record & !head_stale) begin
-            held_key <= head_record[111:48];
-        end else if (!record_pending & bound_valid) begin
-            held_key <= bound;
-        end
-    end
-
     // Register the transfer
-    // Hold the last kept key while a kept record is on its way, so that no
-    // bound passes a record that has not been sent yet.
+    // Hold the last key while a kept record is on its way, so that no bound
+    // passes a record that has not been sent yet. A discarded record goes
+    // with the held key, since the merge never reads a discarded key, so its
+    // own time never becomes the key that the port repeats.
     always @(posedge clk) begin
         if (rst) begin
             leaf_valid <= 1'b0;
@@ -68,12 +56,10 @@ module normalizer_leaf_port #(
         end else begin
             leaf_valid <= send_record;
             leaf_absent <= !send_record & !record_pending & absent;
-            if (send_record) begin
+            if (send_record & !head_stale) begin
                 leaf_key <= head_record[111:48];
             end else if (!record_pending) begin
                 leaf_key <= bound;
-            end else begin
-                leaf_key <= held_key;
             end
         end
     end

@@ -74,7 +74,6 @@ module normalizer_leaf_port_tb;
         .clk             (clk),
         .rst             (rst),
         .absent          (absent),
-        .bound_valid     (1'b1),
         .bound           (bound),
         .record_pending  (record_pending),
         .joined          (1'b0),
