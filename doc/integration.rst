@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-You integrate the aggregator as one hard block of 512.352 x 238.95 um in
+You integrate the aggregator as one hard block of 512.352 x 248.13 um in
 ASAP7. It contains four ``normalizer`` partitions and one ``merge`` partition, routes
 signals up to M7, and takes its supply from bumps on M9. It comes in two
 revisions, a base and an ECO, which differ only in where the sync-sample bus

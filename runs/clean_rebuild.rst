@@ -262,3 +262,10 @@ normalizer is built again from its grid stage, and the top and the ECO
 revision from their floorplans. Its repeat of the merge's sign-off run was
 stopped after 35 minutes, when the two detailed routes beside it left 3 GB
 of memory free; the merge's run of the first folder stands for that layout.
+
+Neither folder outlived the machine, which was replaced before the next
+session. The rebuild on commit 87d48fc had not reached the top, the ECO
+revision's sign-off run on the first folder had not finished, and their
+results were lost with the machine, so no figure of this record comes from
+them. The next build, of the changed RTL, is in *Join discard and behind
+ports*.

@@ -137,3 +137,9 @@ merge,clean rebuild to sign-off (equal to the recorded build; SIGNOFF PASS),,,,0
 normalizer,whole sign-off repeated on the same layout (clean rebuild on ebad3f4; SIGNOFF PASS),3.3,0.0,1.8,0,0,,62071,ebad3f4,clean_rebuild.rst
 merge,whole sign-off repeated on the same layout (clean rebuild on ebad3f4; SIGNOFF PASS),54.3,0.0,3.9,0,0,,41683,ebad3f4,clean_rebuild.rst
 aggregator,clean rebuild to sign-off (route repair retried once after DRT-1231; SIGNOFF FAIL on DRC: 1934 M4.W.3 markers at the normalizers' register-file vias; IR open as a tool row: 3.48% and 3.57%; flat hold -2.9 ps at FF),33.1,0.0,2.2,2218,1934,,37255,ebad3f4,clean_rebuild.rst
+normalizer,synthesis (join discard and behind ports),,,,,,9857,,0c492c9,join_rules.rst
+merge,synthesis (discard marks; 10717 flops),,,,,,5552,,0c492c9,join_rules.rst
+merge,clock tree repair (SLVT 28.9% over the 28% limit; stopped),19.3,,7.1,,,,43004,0c492c9,join_rules.rst
+normalizer,global route (690 rows; 50.9% utilization; stopped for commit eecd296),-16.3,,-5.1,,,11214,,d0f74de,join_rules.rst
+merge,clock tree repair (SLVT target 23% at placement; SLVT 27.0%),19.3,,7.1,,,,42999,d0f74de,join_rules.rst
+normalizer,global route (held key register; 51.6% utilization; stopped for commit 9774442),-31.2,,-8.5,,,11386,,eecd296,join_rules.rst

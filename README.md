@@ -15,30 +15,56 @@ the routed top `runs/aggregator_routed.png`, and the routed ECO revision
 
 ## Status
 
-**Not signed off.** The design is built and checked by one `make signoff`
-from a clean checkout (`runs/clean_rebuild.rst`). Its run on commit ebad3f4
-started from an empty `build` and went on from its saved stages after each
-break. It gives:
+**Not signed off.** The RTL changed after the last full build. Commits
+0c492c9, eecd296 and 9774442 mend three faults found at the ports:
+
+- A relock of a locked port lowered its bound while records converted with
+  the old offset stayed queued ahead of its new ones. After a step of master
+  time back the merge stopped and `cap_ready` stayed low for thousands of
+  cycles, and a port relocked ahead and back lost its punctual records. Every
+  relock is now a leave and a join, a join discards the port's records
+  converted before it (they leave with the new `merged_discarded` and the
+  output stage drops and counts them), and a port whose bound lies more than
+  its allowance plus `RELOCK_LIMIT` below the last record out is behind and
+  absent at its leaf (*Interface*, section "Bounds and the late check";
+  *Design review*, R15 and J1 to J10).
+- A `STATUS_PORT` write during a snapshot mixed two ports' servo words.
+- A port that does not take part turned present at its leaf, with a stale or
+  unknown key, for each record that it dropped.
+
+The bench runs that fail before these commits and pass after them, the
+models, the synthesis figures and the floorplan change are in
+`runs/join_rules.rst`. The normalizer grew by 304 um2 at synthesis, so its
+outline is now 119.232 x 186.84 um and the die 512.352 x 248.13 um (commit
+93a266d). The machine that held the earlier builds was replaced, and a
+`make -j3 signoff` of the new RTL from an empty `build` was under way at
+this landing: the merge in its route repair, the normalizer in its detailed
+route, and the top and the ECO revision not yet started. No level of the
+changed design has a sign-off run yet.
+
+The figures below are from the clean rebuild on commit ebad3f4, with the RTL
+before these commits, and stand until the new build replaces them. That
+build (`runs/clean_rebuild.rst`) gave:
 
 | Level | Sign-off | Open |
 |---|---|---|
 | `normalizer` | `SIGNOFF PASS` (26 checks) | none |
 | `merge` | `SIGNOFF PASS` (26 checks), netlist and DEF equal to the recorded build | none |
 | `aggregator` | `SIGNOFF FAIL` (26 checks pass) | `drc` (M4.W.3 in the normalizers), `ir` (a `tool:` row) |
-| `aggregator_eco` | built on this base to its final reports (placement changed 1,601 of 38,635 top cells, 4.1%; flow timing setup +27.6 ps at SS, hold +2.0 ps at FF); its sign-off run and own checks were running at this landing | |
+| `aggregator_eco` | built on this base to its final reports (placement changed 1,601 of 38,635 top cells, 4.1%; flow timing setup +27.6 ps at SS, hold +2.0 ps at FF); no sign-off run | |
 
-The top fails DRC on one rule, in the normalizers alone. The vias from each
+The top failed DRC on one rule, in the normalizers alone. The vias from each
 register file's M5 straps to its M4 supply bars (added by commit ebad3f4 to
-meet the normalizer's 0.5% drop share) draw M4 0.096 um tall, four times
+meet the normalizer's 0.5% drop share) drew M4 0.096 um tall, four times
 the M4 width, and since the register file's cell is empty in the GDS, that
 shape stands alone and breaks M4.W.3 (1,934 markers in the deck's 250
 windows). The normalizer's own run takes the register file as a black box
 with its LEF pins and passes. Commit 0d246af narrows those vias to 0.072 um
-on M4 (`runs/power_grid.rst`, "Vias onto the register files' bars"), and a
-rebuild of the normalizer, the top and the ECO revision on that commit is
-under way; it is the test of both the rule and the normalizer's drop.
+on M4 (`runs/power_grid.rst`, "Vias onto the register files' bars"). No
+build on that commit has reached the top yet, so it is the new build that
+tests both the rule and the normalizer's drop.
 
-Every other check of the top passes on the rebuild: setup +33.1 ps at SS and
+Every other check of the top passed on that rebuild: setup +33.1 ps at SS and
 hold +2.2 ps at FF in both modes, slew (worst 0.280 ns against 0.32), clock
 slew 25.0 ps at TT, routing with no violation, LVS, equivalence, bench,
 coverage, mutants, gate-level simulation, power (287.6 mW), the grid and
@@ -50,8 +76,8 @@ read 1.22% and 1.52% with every layer from V6 up ideal
 (`runs/power_grid.rst`). The project's own check (`make ir-spread`), which
 spreads that current along the straps, stands in.
 
-**The RTL is frozen at commit f0e3a4a** (`runs/rtl_freeze_review.rst`), with
-the die at 512.352 x 238.95 um (122,427 um2).
+**The RTL was frozen at commit f0e3a4a** (`runs/rtl_freeze_review.rst`) and
+changed after the freeze by the three mends above.
 
 The ECO revision (`runs/aggregator_eco.rst`) is built on the base's routed
 database by `make final-aggregator-eco`: the sync pins move to the south
@@ -101,16 +127,18 @@ synthesized cells against 21,000, the merge at 38,197 against 23,000, and
 the top at 30,225 against 10,000. The causes are in
 `runs/normalizer_first_synthesis.rst`, `runs/merge_first_synthesis.rst` and
 `runs/aggregator_synthesis.rst`. No function was cut or added to move them.
-The die grew with them to 512.352 x 238.95 um.
+The die grew with them, to 512.352 x 248.13 um since commit 93a266d.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
-leaf protocol and the merge node (`make model`, no error), the top-level
-testbench with its reference model, coverage in CI, the RTL freeze, the
-constraints of every level and mode, the partitions' flow to GDS and views
-with their route repair, buffers at every partition port, and on the clean
-rebuild of commit ebad3f4: the sign-off of both partitions (`SIGNOFF PASS`),
+leaf protocol and the merge node with joins, discards and behind ports
+(`make model`, no error), the top-level testbench with its reference model
+and the tests of the three mends, the four-state check with traffic on a
+disabled port (in CI), the constraints of every level and mode, the
+partitions' flow to GDS and views with their route repair, and buffers at
+every partition port. On the RTL before the mends, the clean rebuild of
+commit ebad3f4 passed the sign-off of both partitions (`SIGNOFF PASS`),
 every sign-off check of the top but DRC and the IR drop, and the own checks
 of the scan flush, the SLVT share, clock insertion and skew across
 partitions, the top's channels, the merge's utilization and the top-level
@@ -118,21 +146,23 @@ drop with the partitions' current spread along their straps.
 
 Open, each in `signoff/pending`:
 
+- Every level of the changed RTL: its build from an empty `build` was under
+  way at this landing, and no sign-off run or own check has run on it.
 - DRC of the top: M4.W.3 at the vias onto the normalizers' register-file
-  bars (fixed in commit 0d246af).
-- Flat hold at FF into two normalizers (-2.9 ps; fixed in commit 87d48fc).
-- The routed normalizer's utilization, 52.1% against 52%, which grew with
-  the hold and clock-balance buffers after the register files' clock
-  buffers moved (commit ebad3f4). No fix has been tried yet.
+  bars (fixed in commit 0d246af, not yet built to the top).
+- Flat hold at FF into two normalizers (-2.9 ps on commit ebad3f4; fixed in
+  commit 87d48fc, not yet built).
+- The routed normalizer's utilization, 52.1% against 52% on commit ebad3f4.
+  The outline grew with commit 93a266d; the new build read 51.6% at global
+  route before commit 9774442 removed 256 flops.
 - The top's IR drop in sign-off, a fault of the command (`tool:` row); the
   own check stands in and passes.
-- The ECO revision on the rebuild's base: built to its final reports, and
-  its sign-off run and own checks had not finished at this landing.
+- The ECO revision: no sign-off run on a base of the current flow.
+- The views of the top (LEF abstract and Liberty models of both revisions)
+  and SPEF at SS and FF for every level are not built by `make` yet.
 
-The rebuild on commit 87d48fc (normalizer from its grid, the top and the ECO
-revision from their floorplans) was under way at this landing
-(`runs/clean_rebuild.rst`). Until it has run, no run of `make signoff` has
-given `SIGNOFF PASS` at every level.
+Until the new build has run, no run of `make signoff` has given
+`SIGNOFF PASS` at every level.
 
 ## Using it
 
