@@ -1545,6 +1545,122 @@ task automatic relock_ahead_and_back(input int port);
     watch_port = -1;
 endtask
 
+// Relock a port back while its records wait behind a holder
+// The holder sends nothing until every record that may pass the port's new ones has been
+// taken: the sample reaches the normalizer at the third edge, the servo serves it within 40
+// cycles, the first bound slot follows within 6 and that bound reaches the merge within 14.
+localparam logic [31:0] REJOIN_RELOCK_LIMIT = 32'h00C0_0000;
+localparam logic [31:0] REJOIN_HOLD_ALLOWANCE = 32'h0200_0000;
+localparam int REJOIN_CUTOFF = 64;
+localparam int REJOIN_SPREAD = 40;
+
+task automatic rejoin_setup(input int port, input int holder);
+    config_write(ADDRESS_RELOCK_LIMIT, REJOIN_RELOCK_LIMIT);
+    configure((16'(1) << port) | (16'(1) << holder));
+    config_write(ADDRESS_ALLOWANCE + 12'(4 * holder), REJOIN_HOLD_ALLOWANCE);
+    config_wait($sformatf("port %0d holds the merge", holder));
+    lock_ports((16'(1) << port) | (16'(1) << holder));
+endtask
+
+task automatic rejoin_round(input int port, input int holder, input int spread, input int burst, input int lead,
+                            input int step_cycles, input int holder_delay, input int resume, input int interval);
+    int sample_cycle;
+    int below;
+    int above;
+
+    // Fill the leaf, then the skew FIFO, behind the holder's bound
+    while (cycle % 12 != 0) begin
+        @(negedge clk_core);
+    end
+    if (spread > 0) begin
+        traffic(port, MODE_PERIODIC, REJOIN_SPREAD, 0, spread);
+        while (traffic_left[port] != 0 || present_valid[port]) begin
+            @(negedge clk_core);
+        end
+    end
+    traffic(port, MODE_SATURATE, 1, 0, burst);
+    while (traffic_left[port] != 0 || present_valid[port]) begin
+        @(negedge clk_core);
+    end
+
+    // Relock the port back while all its records wait
+    sample_cycle = cycle + lead;
+    rejoin_port = port;
+    rejoin_from = sample_cycle + SERVO_WINDOW;
+    rejoin_cutoff = sample_cycle + REJOIN_CUTOFF;
+    rejoin_floor = last_out_time;
+    rejoin_floor_valid = last_out_valid;
+    rejoin_times.delete();
+    sample_at(sample_cycle, port, SAMPLE_MASTER, 64'd0, -cycles_to_units(step_cycles));
+
+    // Start the holder after the cutoff, and the port again after its discarded records
+    fork
+        begin
+            while (cycle <= rejoin_cutoff) begin
+                @(negedge clk_core);
+            end
+            traffic(holder, MODE_PERIODIC, 10, holder_delay);
+        end
+        begin
+            while (cycle < sample_cycle + resume) begin
+                @(negedge clk_core);
+            end
+            traffic(port, interval > 0 ? MODE_PERIODIC : MODE_SATURATE, interval);
+        end
+    join
+    wait_cycles(400);
+    traffic_stop();
+    drain($sformatf("port %0d relocked back", port));
+
+    // Check that every new record at or above the floor left
+    below = 0;
+    above = 0;
+    foreach (rejoin_times[descriptor]) begin
+        if (rejoin_floor_valid && earlier(rejoin_times[descriptor], rejoin_floor)) begin
+            below++;
+        end else begin
+            above++;
+            fail($sformatf("port %0d dropped record %0h at 0x%016h after its relock, although %s", port, descriptor,
+                           rejoin_times[descriptor], rejoin_floor_valid ? $sformatf("it lies at or above the floor 0x%016h", rejoin_floor)
+                           : "no record that may pass it had been taken"));
+        end
+    end
+    step($sformatf("burst of %0d, sample %0d cycles later, port back %0d cycles after it: %0d new records dropped below the floor, %0d above",
+                   burst, lead, resume, below, above));
+    rejoin_port = -1;
+
+    // Return the port to master time
+    lock_ports(16'(1) << port);
+endtask
+
+// Show the old key of a relocked port after its discarded records
+// Four records 40 cycles apart fill the leaf, so the last key sent before the relock lies 120
+// cycles above the port's oldest record. The holder's records, 320 cycles old, then fall
+// between that key and the port's records 460 cycles back.
+task automatic check_relock_old_key(input int port, input int holder);
+    step($sformatf("port %0d relocked back with records waiting behind port %0d: old key", port, holder));
+    rejoin_setup(port, holder);
+    for (int lead = 10; lead < 16; lead++) begin
+        rejoin_round(port, holder, 4, 72, lead, 460, 320, 150, 6);
+    end
+    finish_traffic("old key after a relock");
+endtask
+
+// Show the key of a discarded record while the port's next record waits
+// The port comes back as its last discarded record is sent, so that its first new record
+// waits between the late check and the leaf. The burst size moves the last discarded record
+// through one slot frame, and the restart moves the new record past it.
+task automatic check_relock_discard_key(input int port, input int holder);
+    step($sformatf("port %0d relocked back with records waiting behind port %0d: discarded key", port, holder));
+    rejoin_setup(port, holder);
+    for (int burst = 96; burst < 102; burst++) begin
+        for (int gap = 8; gap < 14; gap++) begin
+            rejoin_round(port, holder, 0, burst, 10, 300, 150, burst + gap, 0);
+        end
+    end
+    finish_traffic("discarded key after a relock");
+endtask
+
 // Relocks under line-rate traffic
 task automatic test_relock();
     relock_after_step(450, 900, 20000);
@@ -1552,4 +1668,8 @@ task automatic test_relock();
     relock_ahead_and_back(9);
     bench_start();
     relock_after_step(20000, 45000, 5000);
+    bench_start();
+    check_relock_old_key(5, 10);
+    bench_start();
+    check_relock_discard_key(5, 10);
 endtask

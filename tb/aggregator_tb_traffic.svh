@@ -99,6 +99,12 @@ int          watch_port = -1;
 int          watch_from;
 int          watch_taken;
 int          watch_left;
+int          rejoin_port = -1;
+int          rejoin_from;
+int          rejoin_cutoff;
+logic [63:0] rejoin_floor;
+logic        rejoin_floor_valid;
+logic [63:0] rejoin_times [logic [47:0]];
 
 // Traffic generators
 int          traffic_mode [PORTS];
@@ -379,7 +385,31 @@ function automatic void record_transferred(input int port, input logic [63:0] st
             end
         end
     end
+    note_rejoin(port, record);
     push_entry(port, record);
+endfunction
+
+// Note the new records of a relocked port, and the floor that they must reach
+// Another port's record taken at the pins by the cutoff may have entered the merge before the
+// port's first bound reached its leaf, and the port's records below it may then be dropped.
+// The floor is the highest such time, or the last time out, and every new record at or above
+// it must leave.
+function automatic void note_rejoin(input int port, input entry_t record);
+    if (rejoin_port < 0 || (record.kind != CLASS_ACCEPT && record.kind != CLASS_EITHER)) begin
+        return;
+    end
+    if (port == rejoin_port && cycle > rejoin_from) begin
+        rejoin_times[record.descriptor] = record.common_before;
+    end
+    if (port != rejoin_port && cycle <= rejoin_cutoff) begin
+        if (!rejoin_floor_valid || earlier(rejoin_floor, record.common_before)) begin
+            rejoin_floor = record.common_before;
+        end
+        if (record.two_states && earlier(rejoin_floor, record.common_after)) begin
+            rejoin_floor = record.common_after;
+        end
+        rejoin_floor_valid = 1'b1;
+    end
 endfunction
 
 // Remove the oldest entry of a port, which did not leave
@@ -462,6 +492,13 @@ function automatic void record_out(input logic [3:0] port, input logic [63:0] co
         end
     end
     latency_last[port] = cycle - record.cycle;
+    if (int'(port) == rejoin_port) begin
+        rejoin_times.delete(descriptor);
+    end
+    if (rejoin_port >= 0 && cycle <= rejoin_cutoff && (!rejoin_floor_valid || earlier(rejoin_floor, common))) begin
+        rejoin_floor = common;
+        rejoin_floor_valid = 1'b1;
+    end
     if (int'(port) == watch_port && record.cycle >= watch_from && counted) begin
         watch_left++;
     end
