@@ -112,4 +112,33 @@ every level is built again from an empty ``build`` in a clone of its own.
 The first start, on commit 0c492c9, was stopped at placement for the
 normalizer's outline, and the second, on commit d0f74de, in the normalizer's
 detailed route for commit eecd296, which changes the normalizer's RTL again.
-The run on commit eecd296 is the one that counts.
+A third start, on commit eecd296, was stopped in the normalizer's detailed
+route for commit 9774442, which takes out the leaf ports' second key
+register (256 flops); the merge, whose RTL those commits leave alone, went
+on. The run on commit 9774442 is the one that counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Figures
+   * - merge, sign-off (``SIGNOFF PASS merge``, 26 checks)
+     - +36.3
+     - +3.8
+     - 42,999 cells, SLVT 27.0%, 47% utilization, IR drop 0.27%, clock slew
+       54.6 ps at TT, 10.5 mW
+   * - normalizer, global route (commit eecd296)
+     - -31.2
+     - -8.5
+     - 11,386 um2, 51.6%
+   * - normalizer, global route (commit 9774442)
+     - -38.8
+     - +3.4
+     - 11,171 um2, 50.7%, SLVT 20.8%
+
+The merge's setup margin fell from +54.3 ps on the rebuild of commit ebad3f4
+to +36.3 ps, with the discard select beside the node loop's subtract. The
+normalizer's detailed route, its route repair and views, the top and the ECO
+revision were still to run at the end of this record.

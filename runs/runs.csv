@@ -143,3 +143,5 @@ merge,clock tree repair (SLVT 28.9% over the 28% limit; stopped),19.3,,7.1,,,,43
 normalizer,global route (690 rows; 50.9% utilization; stopped for commit eecd296),-16.3,,-5.1,,,11214,,d0f74de,join_rules.rst
 merge,clock tree repair (SLVT target 23% at placement; SLVT 27.0%),19.3,,7.1,,,,42999,d0f74de,join_rules.rst
 normalizer,global route (held key register; 51.6% utilization; stopped for commit 9774442),-31.2,,-8.5,,,11386,,eecd296,join_rules.rst
+merge,sign-off (changed RTL; SIGNOFF PASS; build/signoff/merge),36.3,0.0,3.8,0,0,6940,42999,9774442,join_rules.rst
+normalizer,global route (changed RTL; 50.7% utilization),-38.8,,3.4,,,11171,63822,9774442,join_rules.rst

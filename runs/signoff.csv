@@ -34,19 +34,19 @@ aggregator_eco,wire_length_um,467562
 merge,bench_arrival_window_end_ns,8901
 merge,bench_arrival_window_start_ns,4638
 merge,bench_merge_records_per_kcycle,1000
-merge,cell_area_um2,6799.54
+merge,cell_area_um2,6902.11
 merge,core_area_um2,14652.1
 merge,die_area_um2,14951.4
 merge,excepted_endpoints,8
 merge,exceptions,4
-merge,hold_slack_ns,0.003893
+merge,hold_slack_ns,0.003776
 merge,max_delays_ns,3.32
 merge,period_ns,1.06667
-merge,power_mw,9.67383
-merge,setup_slack_ns,0.054346
-merge,synth_cells,38197
-merge,timed_endpoints,42890
-merge,wire_length_um,243061
+merge,power_mw,10.501
+merge,setup_slack_ns,0.036284
+merge,synth_cells,38936
+merge,timed_endpoints,43328
+merge,wire_length_um,250239
 normalizer,bench_arrival_window_end_ns,8901
 normalizer,bench_arrival_window_start_ns,4638
 normalizer,bench_merge_records_per_kcycle,1000

@@ -37,10 +37,12 @@ models, the synthesis figures and the floorplan change are in
 `runs/join_rules.rst`. The normalizer grew by 304 um2 at synthesis, so its
 outline is now 119.232 x 186.84 um and the die 512.352 x 248.13 um (commit
 93a266d). The machine that held the earlier builds was replaced, and a
-`make -j3 signoff` of the new RTL from an empty `build` was under way at
-this landing: the merge in its route repair, the normalizer in its detailed
-route, and the top and the ECO revision not yet started. No level of the
-changed design has a sign-off run yet.
+`make -j3 signoff` of the new RTL (commit 9774442) from an empty `build`
+was under way at this landing. The merge is built and gives `SIGNOFF PASS
+merge` (26 checks): setup +36.3 ps at SS, hold +3.8 ps at FF, SLVT 27.0%,
+47% utilization, IR drop 0.27%, clock slew 54.6 ps at TT. The normalizer was
+in its detailed route (50.7% at global route), and the top and the ECO
+revision had not started.
 
 The figures below are from the clean rebuild on commit ebad3f4, with the RTL
 before these commits, and stand until the new build replaces them. That
@@ -146,8 +148,9 @@ drop with the partitions' current spread along their straps.
 
 Open, each in `signoff/pending`:
 
-- Every level of the changed RTL: its build from an empty `build` was under
-  way at this landing, and no sign-off run or own check has run on it.
+- The normalizer, the top and the ECO revision of the changed RTL: their
+  build was under way at this landing, and no sign-off run or own check has
+  run on them. The merge passes its sign-off on it.
 - DRC of the top: M4.W.3 at the vias onto the normalizers' register-file
   bars (fixed in commit 0d246af, not yet built to the top).
 - Flat hold at FF into two normalizers (-2.9 ps on commit ebad3f4; fixed in
