@@ -109,6 +109,7 @@ module aggregator_tb;
     `include "aggregator_tb_bus.svh"
     `include "aggregator_tb_traffic.svh"
     `include "aggregator_tb_tests.svh"
+    `include "aggregator_tb_checks.svh"
 
     // Generate the clocks
     initial begin
@@ -146,10 +147,18 @@ module aggregator_tb;
         void'($value$plusargs("trace_ports=%h", trace_ports));
         bench_start();
         case (test_name)
-            "workload":     test_workload();
+            "workload": begin
+                test_workload();
+                test_joins();
+                test_fractions();
+            end
             "registers":    test_registers();
             "core_reset":   test_core_reset();
-            "bus_reset":    test_bus_reset();
+            "bus_reset": begin
+                test_bus_reset();
+                bench_start();
+                check_snapshot_after_bus_reset();
+            end
             "both_resets":  test_both_resets();
             "servo":        test_servo();
             "wrap":         test_wrap();
@@ -157,6 +166,8 @@ module aggregator_tb;
             "drift":        test_drift();
             "output":       test_output();
             "relock":       test_relock();
+            "joins":        test_joins();
+            "fractions":    test_fractions();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
         $display("%s: %0d checks, %0d records out, %0d errors", test_name, checks, records_out_total, errors);
