@@ -105,7 +105,7 @@ rebuild's ECO is recorded.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sustained merge rate | 1000 records per 1000 cycles | 1000 | bench run `workload` |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level on RTL (CI and the whole runs), on the routed partitions' netlists and on the top's netlists of both revisions; mutants: normalizer 90% / 90%, merge 96.7% / 95%, top 93.3% / 90%; coverage: normalizer 97.9% / 97.3%, merge 100% / 100%, top 98.8% / 98.6% | `signoff`, CI |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% lines and branches | every run passes at every level on RTL (CI and the whole runs), on the routed partitions' netlists and on the top's netlists of both revisions; mutants on the changed RTL: normalizer 100% / 90% and top 96.7% / 80% (commit 6ca5e30, run outside CI), merge 90% / 85% (its sign-off on commit 9774442); coverage, on the RTL before the mends: normalizer 97.9% / 97.3%, merge 100% / 100%, top 98.8% / 98.6% | `signoff`, CI |
 | Normalizer setup / hold, routed | no negative slack | +3.3 ps at SS / +1.8 ps at SS and +2.6 ps at FF, both modes (clean rebuild on ebad3f4) | `signoff`, `runs/clean_rebuild.rst` |
 | Merge setup / hold, routed | no negative slack | +54.3 ps at SS / +11.5 ps at SS and +3.9 ps at FF, both modes (clean rebuild on ebad3f4) | `signoff`, `runs/clean_rebuild.rst` |
 | Top setup / hold, base | no negative slack | +33.1 ps at SS / +14.3 ps at SS and +2.2 ps at FF, both modes (clean rebuild on ebad3f4) | `signoff`, `runs/clean_rebuild.rst` |
