@@ -302,9 +302,12 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
        behind, and a port that joined far below the others held them as
        before.
      - serious
-     - No fix in the hardware, which has no other reference for the merge's
-       scale. The limit is stated in *Interface*.
-     - none
+     - While the output stage holds no valid time, the reference is the
+       merge's passed time, the highest key that has won at the root, which
+       rises with the present ports' bounds and is dropped once every port is
+       absent.
+     - ``relock``: step back with ``IDLE_LIMIT`` = 0 and samples 20,000 to
+       45,000 cycles apart
    * - J5. A step of master time forward
      - The ports that relock first wait for the others' bounds, and with
        samples 20,000 or more cycles apart their ``cap_ready`` falls.

@@ -556,18 +556,28 @@ and the output stage drops it and counts it in ``OUTPUT_DROPPED``, so records
 converted with the old offset never hold back the port's new ones.
 
 A port is behind when its bound ``A`` lies more than ``ALLOWANCE[k]`` plus
-``RELOCK_LIMIT`` below the time of the last record out, that is when its
-common time lies more than ``RELOCK_LIMIT`` below it. The port is then on
-another time scale than the merge, which happens only after a join, for
-example after a relock that moved its common time back. A port that is behind
-is absent at its leaf, so the merge does not wait for it. Its records earlier
-than the last time out are late: they are dropped and counted in
-``LATE[k]``. A record at or after the last time out is accepted and raises
-``A``, and the port is no longer behind from its next bound slot. The
-normalizer compares ``A`` with the last time out, as it stood at most 6
-``clk_core`` cycles earlier, in each of the port's bound slots. While the
-output stage holds no valid time (after a reset, once ``IDLE_LIMIT`` has
-expired, and always with ``IDLE_LIMIT`` = 0), no port is behind.
+``RELOCK_LIMIT`` below the reference time, that is when its common time lies
+more than ``RELOCK_LIMIT`` below it. While the output stage holds a valid
+time, the reference time is the time of the last record out. In every other
+state (after a reset until the first record is out, once ``IDLE_LIMIT`` has
+expired, and always with ``IDLE_LIMIT`` = 0), it is the merge's passed time:
+the highest key, bound or record, that has won at the merge's root since every
+port was last absent at its leaf. Discarded records do not count. The passed
+time rises with the present ports' bounds while no record flows, so an idle
+time does not leave it behind the ports. Once every port is absent at its
+leaf and no record waits at the last level of nodes, the passed time is
+dropped, and until a port is present again no port is behind unless the output
+stage holds a valid time.
+
+A port is behind only when it is on another time scale than the merge, which
+happens only after a join, for example after a relock that moved its common
+time back. A port that is behind is absent at its leaf, so the merge does not
+wait for it. Its records earlier than the reference time are late: they are
+dropped and counted in ``LATE[k]``. A record at or after the reference time is
+accepted and raises ``A``, and the port is no longer behind from its next
+bound slot. The normalizer compares ``A`` in each of the port's bound slots
+with the reference time as it stood at most 6 ``clk_core`` cycles earlier, or
+8 for the passed time.
 
 A port that joins, or stops being behind, may find records of other ports
 that entered the merge while it was absent. Its record leaves out of (time,
@@ -576,13 +586,14 @@ into the merge before the port's first bound reached its leaf. The output
 stage then drops and counts it, unless its time equals that of the last record
 out, in which case it leaves. Every other record leaves in order.
 
-These rules have limits. While the output stage holds no valid time, a port
-that joins far below the others holds them back as any present port does,
-for as long as the step. A join also discards records that were on the right
+These rules have limits. A join discards records that were on the right
 scale, such as the old-scale records of a port that relocks after a step of
 master time back. After a step of master time forward, the ports that relock
 first wait for the other ports' next samples, which their FIFOs cover for
-3.44 us, and with samples further apart ``cap_ready`` falls until then.
+3.44 us, and with samples further apart ``cap_ready`` falls until then. A
+port relocked ahead by a wrong sample raises the passed time only while it is
+the only port present, and a port that joins below it then stays behind until
+the wrong port has relocked back and every port has been absent at once.
 
 The bound reaches the merge at most 14 ``clk_core`` cycles after the local time
 ``E`` that it reflects. A record on ``leaf_*`` in cycle n is on ``out_*`` in
@@ -683,7 +694,7 @@ to 4n+3 as its local ports 0 to 3.
    * - ``merged_time``, ``merged_time_valid``
      - in
      - 64, 1
-     - time of the last record out, and whether the output stage holds one
+     - reference time for the behind test, and whether there is one
    * - ``event_accepted``, ``event_late``, ``event_absent``
      - out
      - 4 each
@@ -800,6 +811,10 @@ it.
      - out
      - 4, 64, 48
      - the record
+   * - ``passed_time``, ``passed_time_valid``
+     - out
+     - 64, 1
+     - highest key that has won at the root since every leaf was last absent
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4

@@ -209,17 +209,29 @@ merge ahead of the others and are dropped and counted at the output stage, so
 the counters need no new path and the port's new records never wait behind
 records converted with the old offset.
 
-The top returns the time of the last record out to every normalizer. In each
-bound slot the late check compares the port's bound with it. A port whose
-bound lies more than its allowance plus ``RELOCK_LIMIT`` below it is behind:
-it sends ``leaf_absent``, and its records earlier than the last time out are
-dropped as late. The merge never sends a record later than a present port's
+The top returns a reference time to every normalizer. It is the time of the
+last record out while the output stage holds one, and otherwise the merge's
+passed time. In each bound slot the late check compares the port's bound with
+it. A port whose bound lies more than its allowance plus ``RELOCK_LIMIT``
+below it is behind: it sends ``leaf_absent``, and its records earlier than the
+reference time are dropped as late. The merge never sends a record later than a present port's
 bound, so only a join on another time scale makes a port behind, and the merge
 then goes on without it instead of waiting until its bound catches up. This
 matters after a step of master time back, when the ports relock one by one: a
 port on the new scale would otherwise hold every port still on the old one.
 The margin of ``RELOCK_LIMIT`` keeps a port whose records merely lag the
 others within its allowance from being taken as behind.
+
+The passed time is kept at the merge's root, which registers the key that wins
+there in every cycle, a bound as well as a record, and keeps the highest one
+that is not a discarded record. It therefore rises with the present ports'
+bounds while no record flows, which the last time out cannot do. That time is
+invalid before the first record out, once ``IDLE_LIMIT`` has expired, and
+always with ``IDLE_LIMIT`` = 0, and a relocked port far below the others then
+held them for the size of the step. The root drops the passed time when both
+of its children are absent and hold no record, because every port is then
+absent, and a time of a scale that every port has left must not make the
+ports behind for good.
 
 A port that is disabled, not locked, or waiting for its configuration is
 absent. It drops and counts its records and sends ``leaf_absent`` to its leaf
@@ -300,7 +312,7 @@ the RTL keeps:
   Before this rule, a relocked port went on showing its old key above its
   new records.
 * A port that is behind is absent at its leaf, and its records below the
-  last record out are dropped as late, so none of them is upstream of its
+  reference time are dropped as late, so none of them is upstream of its
   leaf while it sends ``leaf_absent``.
   The exact rule is in *Interface*, section "Bounds and the late check".
 

@@ -30,8 +30,8 @@ set_input_delay {*}$outside -min $input_min $leaf_in
 set_output_delay {*}$outside -max $data_max [get_ports {leaf_credit[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {leaf_credit[*]}]
 
-# Merged records
-set merged_out [get_ports {merged_valid merged_discarded merged_port[*] merged_timestamp[*] merged_descriptor[*]}]
+# Merged records and passed time
+set merged_out [get_ports {merged_valid merged_discarded merged_port[*] merged_timestamp[*] merged_descriptor[*] passed_time_valid passed_time[*]}]
 set_output_delay {*}$outside -max $data_max $merged_out
 set_output_delay {*}$outside -min 0 $merged_out
 

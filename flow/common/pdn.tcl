@@ -42,4 +42,59 @@ if {$macros} {
 pdngen
 puts "pdn: grid built over $macros macros"
 
+# Keep cells off rail stretches far from every via
+# pdngen leaves out the via stack onto an edge row's rail where an M5 pin stands beside the strap, and the
+# normalizer's bottom VSS rail then had a via every 20.7 um instead of every 5.2 um. The output buffers
+# under its pins read 3.3 mV of drop there, against at most 1.6 mV in every other row. The rows on both
+# sides of such a rail are blocked where they lie farther from a via than the east end of a full row.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.8 * $geometry::strap_pitch * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set m2 [[$block getTech] findLayer M2]
+set blocked 0
+foreach name {VDD VSS} {
+    set rails {}
+    set cuts {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[$via getBottomLayer] eq $m2} {
+                    lassign [$sbox getViaXY] x y
+                    dict lappend cuts $y $x
+                }
+            } elseif {[$sbox getTechLayer] eq $m2 && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+                lappend rails [list [$sbox xMin] [$sbox xMax] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+            }
+        }
+    }
+
+    # Walk each rail from via to via
+    foreach rail $rails {
+        lassign $rail west east y
+        if {$east - $west < 4 * $reach} continue
+        set points [list [expr {$west - $reach}]]
+        if {[dict exists $cuts $y]} {
+            foreach x [lsort -integer [dict get $cuts $y]] {
+                if {$x >= $west && $x <= $east} {
+                    lappend points $x
+                }
+            }
+        }
+        lappend points [expr {$east + $reach}]
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            set from [expr {max($west, $a + $reach)}]
+            set to [expr {min($east, $b - $reach)}]
+            if {$to <= $from} continue
+            odb::dbBlockage_create $block $from [expr {$y - $row_height}] $to [expr {$y + $row_height}]
+            puts "pdn: $name rail at y = [expr {$y / double($dbu)}] blocked from x = [expr {$from / double($dbu)}] to [expr {$to / double($dbu)}]"
+            incr blocked
+        }
+    }
+}
+puts "pdn: $blocked rail stretches blocked"
+
 write_db $build/2_5_pdn.odb

@@ -16,14 +16,14 @@ puts "pins: 16 leaves placed on the north edge"
 # Clock in the middle of the north edge, under the channel between the second and third normalizer
 put_pins_on clk_core [geometry::tracks M5 [expr {$width / 2}] [expr {$width / 2 + 1}] 0.096] north
 
-# Merged records on the south edge, east half
+# Merged records and the passed time on the south edge, east half
 set names {}
-foreach name {merged_valid merged_discarded merged_port merged_timestamp merged_descriptor} {
+foreach name {merged_valid merged_discarded merged_port merged_timestamp merged_descriptor passed_time_valid passed_time} {
     lappend names {*}[bits $block $name]
 }
 set from [expr {0.75 * $width + 4.0}]
 put_pins_on $names [geometry::tracks M5 $from [expr {$from + 20}] 0.096] south
-puts "pins: merged records placed on the south edge from x = $from"
+puts "pins: merged records and passed time placed on the south edge from x = $from"
 
 # Scan chains start and end at the west end of their quarter
 for {set chain 0} {$chain < 4} {incr chain} {

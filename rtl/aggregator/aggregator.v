@@ -234,6 +234,8 @@ module aggregator (
     wire [63:0]   merged_timestamp;
     wire [47:0]   merged_descriptor;
     wire          merged_discarded;
+    wire [63:0]   passed_time;
+    wire          passed_time_valid;
 
     // Normalizer 0, ports 0 to 3
     normalizer u_normalizer_0 (
@@ -410,6 +412,8 @@ module aggregator (
         .merged_timestamp  (merged_timestamp),
         .merged_descriptor (merged_descriptor),
         .merged_discarded  (merged_discarded),
+        .passed_time       (passed_time),
+        .passed_time_valid (passed_time_valid),
         .scan_en           (scan_en),
         .scan_in           (scan_in[19:16]),
         .scan_out          (scan_out[19:16])
@@ -436,12 +440,14 @@ module aggregator (
         .order_armed       (order_armed)
     );
 
-    // Return the last time out to the normalizers
+    // Return the reference time to the normalizers
     aggregator_time_relay u_time_relay (
         .clk_core          (clk_core),
         .core_reset        (core_reset),
         .stored_time       (out_timestamp),
         .stored_time_valid (order_armed),
+        .passed_time       (passed_time),
+        .passed_time_valid (passed_time_valid),
         .merged_time       (merged_time),
         .merged_time_valid (merged_time_valid)
     );

@@ -17,6 +17,8 @@ module merge #(
     output wire [63:0]   merged_timestamp,
     output wire [47:0]   merged_descriptor,
     output wire          merged_discarded,
+    output wire [63:0]   passed_time,
+    output wire          passed_time_valid,
     input  wire          scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [3:0]    scan_in,
@@ -169,7 +171,9 @@ module merge #(
         .merged_port       (merged_port),
         .merged_timestamp  (merged_timestamp),
         .merged_descriptor (merged_descriptor),
-        .merged_discarded  (merged_discarded)
+        .merged_discarded  (merged_discarded),
+        .passed_time       (passed_time),
+        .passed_time_valid (passed_time_valid)
     );
 
     // Leave scan open until the chains are stitched into the netlist

@@ -106,7 +106,9 @@ module normalizer_servo (
     // sample arrives, so that the service latency never enters the error.
     // A replaced sample's error is added to that of its replacement. Each
     // port's register sums its own base and error, so that the sample's port
-    // selects only the clock gate and not the 55-bit operands.
+    // selects only the clock gate and not the 55-bit operands. The sum is
+    // formed both ways and the replace decision, which comes late from the
+    // pick, only selects one of them.
     wire arrival_replaces = pending_valid[sample_port] & !(pick & pick_select[sample_port]);
 
     assign arrival = {4{sample_valid & configured}} & sample_select;
@@ -119,7 +121,8 @@ module normalizer_servo (
             reg [63:0] master_time;
             reg [54:0] error;
             wire       replaces = pending_valid[i] & !(pick & pick_select[i]);
-            wire [54:0] carried = replaces ? error : 55'd0;
+            wire [54:0] fresh = sample_local[54:0] - trim_base[64*i +: 55];
+            wire [54:0] summed = error + fresh;
 
             clock_gate u_pending_gate (
                 .clk         (clk),
@@ -131,7 +134,7 @@ module normalizer_servo (
             always @(posedge pending_clk) begin
                 local_time <= sample_local;
                 master_time <= sample_master;
-                error <= carried + sample_local[54:0] - trim_base[64*i +: 55];
+                error <= replaces ? summed : fresh;
             end
 
             assign pending_local[64*i +: 64] = local_time;
