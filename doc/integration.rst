@@ -54,12 +54,33 @@ section "Partition port budgets".
 
 Every level is routed. For the normalizer, the merge and both revisions of
 the top, ``make final-LEVEL`` builds the routed database, the GDS, the
-netlist with scan, the SPEF from the kit's extraction rules and the final
-timing reports of both modes (LEVEL is ``normalizer``, ``merge``,
-``aggregator`` or ``aggregator-eco``). The targets ``views-normalizer`` and
-``views-merge`` write each partition's LEF abstract and its Liberty models at
-SS, TT and FF from its routed database, and the top is built on them. The
-top's own LEF abstract and Liberty models are not built yet.
+netlist with scan, the SPEF at SS and FF and the final timing reports of both
+modes (LEVEL is ``normalizer``, ``merge``, ``aggregator`` or
+``aggregator-eco``). ``make views-LEVEL`` writes the level's LEF abstract and
+its Liberty models from its routed database: SS, TT and FF for a partition,
+on which the top is built, and SS and FF for the top, timed through the
+partitions' models of the same corner. ``make views`` builds all of them.
+The top's abstract carries its M9 supply straps as pins. The kit has one set
+of extraction rules, so the SS and FF SPEF of a level come from the same
+rules and differ only in name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File, under ``build/LEVEL``
+   * - routed database, GDS, netlist
+     - ``6_final.odb``, ``6_final.gds``, ``6_final.v``
+   * - SPEF
+     - ``6_final_SS.spef``, ``6_final_FF.spef``
+   * - LEF abstract
+     - ``views/LEVEL.lef``
+   * - Liberty timing models
+     - ``views/LEVEL_SS.lib``, ``views/LEVEL_FF.lib`` (and ``_TT`` for a
+       partition)
+
+The ECO revision's files are under ``build/aggregator_eco`` with the level
+name ``aggregator_eco``.
 
 Pins
 ----

@@ -258,11 +258,36 @@ runs/aggregator_routed.png: $(AGGREGATOR_BUILD)/image_routed.stamp $(AGGREGATOR_
 	set -o pipefail; QT_QPA_PLATFORM=offscreen $(AGGREGATOR_SHARED_ENV) openroad -no_init -no_splash -exit \
 		-threads $(AGGREGATOR_THREADS) flow/common/image_routed.tcl 2>&1 | tee $(AGGREGATOR_BUILD)/logs/image_routed.log
 
-.PHONY: cts-aggregator detail-route-aggregator final-aggregator gds-aggregator image-routed-aggregator
+.PHONY: cts-aggregator detail-route-aggregator final-aggregator gds-aggregator image-routed-aggregator views-aggregator
+
+# Hand-off parasitics, each corner from its own extraction rules
+$(AGGREGATOR_BUILD)/spef.stamp: $(AGGREGATOR_BUILD)/final.stamp FORCE
+	$(call aggregator_stamp,flow/common/extract.tcl flow/common/setup.tcl $(AGGREGATOR_BUILD)/final.stamp)
+
+$(AGGREGATOR_BUILD)/6_final_%.spef: $(AGGREGATOR_BUILD)/spef.stamp $(AGGREGATOR_BUILD)/6_final.odb
+	@echo "aggregator: parasitics, $*"
+	set -o pipefail; LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=6_final EXTRACT_CORNER=$* \
+		openroad -no_init -no_splash -exit -threads $(AGGREGATOR_THREADS) flow/common/extract.tcl \
+		2>&1 | tee $(AGGREGATOR_BUILD)/logs/extract_$*.log
+
+# Layout abstract and functional timing models of the routed top, one corner a session, over the
+# partitions' own models of that corner
+$(AGGREGATOR_BUILD)/views.stamp: $(AGGREGATOR_BUILD)/final.stamp FORCE
+	$(call aggregator_stamp,flow/common/views.tcl flow/common/corners.tcl flow/common/setup.tcl $(AGGREGATOR_SDC) \
+		$(AGGREGATOR_BUILD)/final.stamp)
+
+$(AGGREGATOR_BUILD)/views/aggregator_%.lib: $(AGGREGATOR_BUILD)/views.stamp $(AGGREGATOR_BUILD)/6_final.odb
+	@echo "aggregator: views, $*"
+	set -o pipefail; LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) CORNER=$* openroad -no_init -no_splash -exit \
+		-threads $(AGGREGATOR_THREADS) flow/common/views.tcl 2>&1 | tee $(AGGREGATOR_BUILD)/logs/views_$*.log
+$(AGGREGATOR_BUILD)/views/aggregator.lef: $(AGGREGATOR_BUILD)/views/aggregator_SS.lib
 
 cts-aggregator: $(AGGREGATOR_BUILD)/cts_repair.odb
 detail-route-aggregator: $(AGGREGATOR_BUILD)/5_3_fill.odb
 gds-aggregator: $(AGGREGATOR_BUILD)/6_final.gds
 final-aggregator: $(AGGREGATOR_BUILD)/reports/final_func.txt $(AGGREGATOR_BUILD)/reports/final_shift.txt \
-	$(AGGREGATOR_BUILD)/6_final.gds $(AGGREGATOR_BUILD)/6_final.v
+	$(AGGREGATOR_BUILD)/6_final.gds $(AGGREGATOR_BUILD)/6_final.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(AGGREGATOR_BUILD)/6_final_$(corner).spef)
 image-routed-aggregator: runs/aggregator_routed.png
+views-aggregator: $(foreach corner,$(HANDOFF_CORNERS),$(AGGREGATOR_BUILD)/views/aggregator_$(corner).lib) \
+	$(AGGREGATOR_BUILD)/views/aggregator.lef

@@ -10,7 +10,7 @@ ECO_SDC := sdc/aggregator_eco_budgets.sdc sdc/aggregator_eco_flow.sdc sdc/aggreg
 ECO_COMMON := flow/aggregator/load.tcl flow/aggregator/settings.tcl flow/aggregator/backend.tcl flow/common/corners.tcl \
 	$(AGGREGATOR_SDC) $(ECO_SDC) $(AGGREGATOR_VIEWS)
 
-.PHONY: eco-aggregator final-aggregator-eco
+.PHONY: eco-aggregator final-aggregator-eco views-aggregator-eco
 
 define eco_stamp
 	@mkdir -p $(@D)
@@ -118,6 +118,30 @@ runs/aggregator_eco_routed.png: $(ECO_BUILD)/image_routed.stamp $(ECO_BUILD)/6_f
 	set -o pipefail; QT_QPA_PLATFORM=offscreen LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) openroad -no_init -no_splash \
 		-exit -threads $(ECO_THREADS) flow/common/image_routed.tcl 2>&1 | tee $(ECO_BUILD)/logs/image_routed.log
 
+# Hand-off parasitics, each corner from its own extraction rules
+$(ECO_BUILD)/spef.stamp: $(ECO_BUILD)/final.stamp FORCE
+	$(call eco_stamp,flow/common/extract.tcl flow/common/setup.tcl $(ECO_BUILD)/final.stamp)
+
+$(ECO_BUILD)/6_final_%.spef: $(ECO_BUILD)/spef.stamp $(ECO_BUILD)/6_final.odb
+	@echo "eco: parasitics, $*"
+	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) EXTRACT_FROM=6_final EXTRACT_CORNER=$* \
+		openroad -no_init -no_splash -exit -threads $(ECO_THREADS) flow/common/extract.tcl \
+		2>&1 | tee $(ECO_BUILD)/logs/extract_$*.log
+
+# Layout abstract and functional timing models against the ECO revision's constraints, as the base does
+$(ECO_BUILD)/views.stamp: $(ECO_BUILD)/final.stamp FORCE
+	$(call eco_stamp,flow/common/views.tcl flow/common/corners.tcl flow/common/setup.tcl $(AGGREGATOR_SDC) $(ECO_SDC) \
+		$(ECO_BUILD)/final.stamp)
+
+$(ECO_BUILD)/views/aggregator_eco_%.lib: $(ECO_BUILD)/views.stamp $(ECO_BUILD)/6_final.odb
+	@echo "eco: views, $*"
+	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) CORNER=$* openroad -no_init -no_splash -exit \
+		-threads $(ECO_THREADS) flow/common/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/views_$*.log
+$(ECO_BUILD)/views/aggregator_eco.lef: $(ECO_BUILD)/views/aggregator_eco_SS.lib
+
 eco-aggregator: $(ECO_BUILD)/eco_place.odb
 final-aggregator-eco: $(ECO_BUILD)/reports/final_func.txt $(ECO_BUILD)/reports/final_shift.txt \
-	$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v runs/aggregator_eco_routed.png
+	$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.v runs/aggregator_eco_routed.png \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/6_final_$(corner).spef)
+views-aggregator-eco: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/views/aggregator_eco_$(corner).lib) \
+	$(ECO_BUILD)/views/aggregator_eco.lef

@@ -195,7 +195,14 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb build/$(1)/stamps/gds.sha
 
 gds-$(1): build/$(1)/6_final.gds
 
-final-$(1): build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/6_final.gds
+# Hand-off parasitics, each corner from its own extraction rules
+build/$(1)/stamps/spef.sha: FORCE
+	$$(call partition_stamp,flow/common/extract.tcl $(PARTITION_COMMON))
+build/$(1)/6_final_%.spef: build/$(1)/6_final.odb build/$(1)/stamps/spef.sha
+	$$(call partition_stage,$(1),flow/common/extract.tcl,EXTRACT_FROM=6_final EXTRACT_CORNER=$$*)
+
+final-$(1): build/$(1)/reports/final_func.txt build/$(1)/reports/final_shift.txt build/$(1)/6_final.gds \
+	$(foreach corner,$(HANDOFF_CORNERS),build/$(1)/6_final_$(corner).spef)
 
 # Abstracts for the top from the routed database, one corner a session
 build/$(1)/stamps/views.sha: FORCE

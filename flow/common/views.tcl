@@ -1,4 +1,4 @@
-# Abstract views of a routed partition, one corner a session
+# Abstract views of a routed level, one corner a session
 
 set ::abstract_views 1
 source flow/common/setup.tcl
@@ -9,6 +9,13 @@ set corner $::env(CORNER)
 set source [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "6_final"}]
 read_db $build/$source.odb
 read_corner $corner
+
+# The top times through its partitions' own models of this corner
+if {[string match aggregator* $level]} {
+    read_liberty $::env(NORMALIZER_LIB_$corner)
+    read_liberty $::env(MERGE_LIB_$corner)
+}
+
 set ::clock_tree_built 1
 if {$source eq "6_final"} {
     read_spef $build/6_final.spef
@@ -27,13 +34,6 @@ file mkdir $views
 set library $views/${level}_$corner.lib
 write_timing_model -library_name ${level}_$corner $library
 puts "views: $library written"
-
-# Layout abstract, once. Every layer that holds a shape is blocked whole, so the top routes over the
-# partition on M7 alone, and an abstract from the global routes blocks what a routed one does.
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$level.lef
-    puts "views: $views/$level.lef written"
-}
 
 # Report the clock latency as the model gives it
 set channel [open $library]
@@ -68,3 +68,34 @@ foreach pin [get_pins *] {
     }
 }
 puts [format "views: %s, largest clock pin slew %.1f ps at %s" $corner $worst $worst_pin]
+
+# Layout abstract, once. Every layer that holds a shape is blocked whole, so the top routes over the
+# partition on M7 alone, and an abstract from the global routes blocks what a routed one does. It comes
+# after the timing reports, because the top's supply pins below change the timer's view of the database.
+if {$corner eq "SS"} {
+    # Give the top its M9 supply straps as pins, where the chip's bumps land. Its database has no supply
+    # pins, and this session never writes it back.
+    if {[string match aggregator* $level]} {
+        set block [ord::get_db_block]
+        set bump_layer [[ord::get_db_tech] findLayer M9]
+        foreach name {VDD VSS} type {POWER GROUND} {
+            set net [$block findNet $name]
+            set bterm [odb::dbBTerm_create $net $name]
+            $bterm setSigType $type
+            $bterm setIoType INOUT
+            set straps 0
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $bump_layer} continue
+                    set pin [odb::dbBPin_create $bterm]
+                    odb::dbBox_create $pin $bump_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    $pin setPlacementStatus FIRM
+                    incr straps
+                }
+            }
+            puts "views: $name pins on $straps M9 straps"
+        }
+    }
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+    puts "views: $views/$level.lef written"
+}
