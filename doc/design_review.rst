@@ -16,7 +16,8 @@ first synthesis and placement found L1 and L2, the top's first global
 route found L3, and the top's routed timing found L4. Each changed the design or its floorplan, and each went
 through the same review. The rules that answered R15 were reviewed in turn,
 from the requirements and the changed specification alone, which gave J1 to
-J10.
+J10. The passed time that answered J4 was reviewed the same way, which gave
+P1 to P6.
 
 The review did not cover the node loop and the multiply-add at gate level, the
 SLVT share, the counter widths, split AHB-Lite reads of 64-bit values, or the
@@ -351,6 +352,57 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
      - ``leaf_discard`` takes the leaf inputs' budget, and the figures follow
        the synthesis of commit 0c492c9.
      - sign-off of the merge on the rebuild
+   * - P1. Step back during an idle time
+     - All ports idle for 200 us, well inside ``IDLE_LIMIT``. Master time
+       steps back by 100 us and port 0 relocks. Against the last time out,
+       which stood still through the idle time, port 0 is not behind, and
+       when traffic resumes it holds the other ports for about 97 us.
+     - serious
+     - The reference is the later of the last time out and the passed time,
+       which rose with the bounds through the idle time.
+     - none yet
+   * - P2. Wrong first lock while alone
+     - Port 0 locks first, on a sample 10 s ahead, and its records leave.
+       Once it relocks back, every port is behind the last time out, and
+       their records are late until ``IDLE_LIMIT`` expires (1.15 s at reset).
+     - serious
+     - No fix. A port alone cannot be told wrong. The limit is stated in
+       *Interface*, section "Bounds and the late check".
+     - none
+   * - P3. Order with ``IDLE_LIMIT`` = 0
+     - With the order check off, a port that joins with a larger allowance,
+       or stops being behind against a reference some cycles old, sends
+       records below some that have left, and they leave out of order. The
+       record order rule stated no exception.
+     - serious
+     - No change to the hardware, since ``IDLE_LIMIT`` = 0 turns the order
+       check off. *Interface*, section "Merged records", states the
+       exception.
+     - ``output``: order check off
+   * - P4. A record accepted while behind
+     - The text had a behind port absent at its leaf while a record that it
+       had accepted was on its way there.
+     - minor
+     - The port is present while such a record is on its way, as for any
+       record (the leaf protocol), and the text says so.
+     - ``relock``
+   * - P5. Relock just inside the margin
+     - A relock back by less than ``RELOCK_LIMIT`` plus the allowance is not
+       behind and holds the others for up to its step. With
+       ``RELOCK_LIMIT`` at 4.1 us the FIFOs fill.
+     - minor
+     - Stated in *Interface*: ``RELOCK_LIMIT`` + ``ALLOWANCE[k]`` plus the
+       arrival skew must stay below 3.44 us for the FIFOs to cover it.
+     - none
+   * - P6. Ages and idle count
+     - The age of the reference had no stage list, the passed time's drop
+       waits for discarded records to drain (about 150 cycles after a full
+       FIFO), and it was not said whether a discarded record restarts the
+       idle count.
+     - minor
+     - *Interface* gives 7 cycles for both times, the drain, and that a
+       discarded record does not restart the idle count.
+     - none
    * - B1. Bound-budget assertion from a random start
      - The assertion on the bound's age judged registers that held a random
        start state before the reset had acted, and failed.

@@ -232,7 +232,8 @@ order of common time and, for equal times, of port number. The only exception
 is a record of a port that has just joined or stopped being behind, whose time
 equals that of the last record out. It leaves after that record whatever its
 port (see "Bounds and the late check"). Between any two records that leave,
-the later one is never earlier than the one before. The outputs hold their
+the later one is never earlier than the one before, unless ``IDLE_LIMIT`` has
+expired between them or is 0 (see "Output stage"). The outputs hold their
 last values while ``out_valid`` is 0.
 
 AHB-Lite slave
@@ -557,27 +558,32 @@ converted with the old offset never hold back the port's new ones.
 
 A port is behind when its bound ``A`` lies more than ``ALLOWANCE[k]`` plus
 ``RELOCK_LIMIT`` below the reference time, that is when its common time lies
-more than ``RELOCK_LIMIT`` below it. While the output stage holds a valid
-time, the reference time is the time of the last record out. In every other
-state (after a reset until the first record is out, once ``IDLE_LIMIT`` has
-expired, and always with ``IDLE_LIMIT`` = 0), it is the merge's passed time:
-the highest key, bound or record, that has won at the merge's root since every
-port was last absent at its leaf. Discarded records do not count. The passed
-time rises with the present ports' bounds while no record flows, so an idle
-time does not leave it behind the ports. Once every port is absent at its
-leaf and no record waits at the last level of nodes, the passed time is
-dropped, and until a port is present again no port is behind unless the output
-stage holds a valid time.
+more than ``RELOCK_LIMIT`` below it. The reference time is the later of two
+times, or the one that exists:
+
+* the time of the last record out, while the output stage holds it for its
+  order check (not after a reset until the first record is out, not once
+  ``IDLE_LIMIT`` has expired, and never with ``IDLE_LIMIT`` = 0)
+* the merge's passed time: the highest key, bound or record, that has won at
+  the merge's root since every port was last absent at its leaf. Discarded
+  records do not count. Once every port is absent at its leaf and no record
+  waits at the last level of nodes, the passed time is dropped. After a join
+  of a port with a full FIFO, that takes until its discarded records have
+  left, up to about 150 cycles.
+
+The passed time rises with the present ports' bounds while no record flows,
+so it is the later one after an idle time, and an idle time does not leave
+the reference behind the ports. With neither time, no port is behind.
 
 A port is behind only when it is on another time scale than the merge, which
 happens only after a join, for example after a relock that moved its common
 time back. A port that is behind is absent at its leaf, so the merge does not
 wait for it. Its records earlier than the reference time are late: they are
 dropped and counted in ``LATE[k]``. A record at or after the reference time is
-accepted and raises ``A``, and the port is no longer behind from its next
-bound slot. The normalizer compares ``A`` in each of the port's bound slots
-with the reference time as it stood at most 6 ``clk_core`` cycles earlier, or
-8 for the passed time.
+accepted and raises ``A``. The port is present at its leaf while that record
+is on its way there, and no longer behind from its next bound slot. The
+normalizer compares ``A`` in each of the port's bound slots with the
+reference time as it stood at most 7 ``clk_core`` cycles earlier.
 
 A port that joins, or stops being behind, may find records of other ports
 that entered the merge while it was absent. Its record leaves out of (time,
@@ -592,8 +598,14 @@ master time back. After a step of master time forward, the ports that relock
 first wait for the other ports' next samples, which their FIFOs cover for
 3.44 us, and with samples further apart ``cap_ready`` falls until then. A
 port relocked ahead by a wrong sample raises the passed time only while it is
-the only port present, and a port that joins below it then stays behind until
-the wrong port has relocked back and every port has been absent at once.
+the only port present, and its records then leave. Ports that join below it
+are behind, and once it has relocked back every port is behind the last time
+out, so their records are dropped as late until the order check's idle limit
+expires (``IDLE_LIMIT`` cycles without a record from the merge) or their
+common time reaches that time. A relocked port that is not behind, because
+its step is below ``RELOCK_LIMIT``, holds the others for up to its step,
+which the FIFOs cover only while ``RELOCK_LIMIT`` + ``ALLOWANCE[k]`` plus the
+arrival skew stays below 3.44 us.
 
 The bound reaches the merge at most 14 ``clk_core`` cycles after the local time
 ``E`` that it reflects. A record on ``leaf_*`` in cycle n is on ``out_*`` in
@@ -609,13 +621,15 @@ The output stage keeps the common time of the last emitted record. A record
 from the merge that is earlier than it is dropped and counted in
 ``OUTPUT_DROPPED``. Only a record discarded at a join, or a record of a port
 that joined below what has already gone out, can cause this. A discarded
-record is dropped whatever its time and leaves the stored time as it was. When no record has come from the merge for ``IDLE_LIMIT`` cycles
+record is dropped whatever its time, leaves the stored time as it was and
+does not restart the idle count. When no record has come from the merge for ``IDLE_LIMIT`` cycles
 (2^30 cycles, about 1.15 s, at reset), the stored time is marked invalid and the
 next record is emitted without the check. Without this, a record that follows
 an idle period of more than 2^63 units (39 hours) would look early and be
 dropped, together with every record after it. ``IDLE_LIMIT`` must stay far below
 2^63 units and above the largest allowance. A value of 0 turns the order check
-off, so every record that is not discarded is emitted.
+off, so every record that is not discarded is emitted, and a record of a port
+that joins below what has gone out then leaves out of order.
 
 Throughput
 ~~~~~~~~~~

@@ -209,8 +209,8 @@ merge ahead of the others and are dropped and counted at the output stage, so
 the counters need no new path and the port's new records never wait behind
 records converted with the old offset.
 
-The top returns a reference time to every normalizer. It is the time of the
-last record out while the output stage holds one, and otherwise the merge's
+The top returns a reference time to every normalizer, the later of the time
+of the last record out, while the output stage holds it, and the merge's
 passed time. In each bound slot the late check compares the port's bound with
 it. A port whose bound lies more than its allowance plus ``RELOCK_LIMIT``
 below it is behind: it sends ``leaf_absent``, and its records earlier than the
@@ -225,10 +225,11 @@ others within its allowance from being taken as behind.
 The passed time is kept at the merge's root, which registers the key that wins
 there in every cycle, a bound as well as a record, and keeps the highest one
 that is not a discarded record. It therefore rises with the present ports'
-bounds while no record flows, which the last time out cannot do. That time is
-invalid before the first record out, once ``IDLE_LIMIT`` has expired, and
-always with ``IDLE_LIMIT`` = 0, and a relocked port far below the others then
-held them for the size of the step. The root drops the passed time when both
+bounds while no record flows, which the last time out cannot do. That time
+stands still through an idle time and is invalid before the first record out,
+once ``IDLE_LIMIT`` has expired, and always with ``IDLE_LIMIT`` = 0. Against it
+alone, a port relocked far back during an idle time, or in any of those
+states, was not behind and held the others for the size of the step. The root drops the passed time when both
 of its children are absent and hold no record, because every port is then
 absent, and a time of a scale that every port has left must not make the
 ports behind for good.

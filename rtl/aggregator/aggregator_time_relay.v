@@ -13,22 +13,44 @@ module aggregator_time_relay (
     output reg         merged_time_valid
 );
 
-    // Register the time in the middle channel
-    // One stage carries the time to the four normalizers, whose own input
-    // registers take it from here. The last time out serves while the order
-    // check holds it, and the merge's passed time in every other state, so
-    // that a port can be behind with IDLE_LIMIT = 0, after an idle timeout
-    // and before the first record out.
+    // Register both times where they arrive
+    reg [63:0] stored_in;
+    reg        stored_in_valid;
+    reg [63:0] passed_in;
+    reg        passed_in_valid;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            stored_in_valid <= 1'b0;
+            passed_in_valid <= 1'b0;
+        end else begin
+            stored_in_valid <= stored_time_valid;
+            passed_in_valid <= passed_time_valid;
+        end
+        stored_in <= stored_time;
+        passed_in <= passed_time;
+    end
+
+    // Send the later of the two to the normalizers
+    // The passed time rises with the bounds while no record flows, so after
+    // an idle time it is the later one. The last time out is later only
+    // after every port has been absent, and then it keeps a port that joins
+    // far below it behind until the order check lets it go.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] lead = stored_in - passed_in;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        stored_later = stored_in_valid & (!passed_in_valid | !lead[63]);
+
     always @(posedge clk_core) begin
         if (core_reset) begin
             merged_time_valid <= 1'b0;
         end else begin
-            merged_time_valid <= stored_time_valid | passed_time_valid;
+            merged_time_valid <= stored_in_valid | passed_in_valid;
         end
     end
 
     always @(posedge clk_core) begin
-        merged_time <= stored_time_valid ? stored_time : passed_time;
+        merged_time <= stored_later ? stored_in : passed_in;
     end
 
 endmodule
