@@ -25,7 +25,7 @@
       "+test=merge",
       "+test=drift",
       "+test=output",
-      "+test=relock"
+      "+test=relock +watchdog_ns=300000"
     ]
   },
   "spec": "doc/specification.rst",

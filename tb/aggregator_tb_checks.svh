@@ -8,6 +8,7 @@ localparam int          QUEUE_MARGIN = 24;
 localparam logic [31:0] JOIN_RELOCK_LIMIT = 32'h0010_0000;
 localparam logic [63:0] JOIN_STEP = 64'h0040_0000;
 localparam int          HOLD_PORT = 15;
+localparam logic [31:0] BEHIND_HOLD_ALLOWANCE = 32'h0200_0000;
 
 // Times in the behind check keep bits 32 to 47 at 0 across the step back
 localparam logic [63:0] BEHIND_MASTER = 64'h0123_0000_6000_0000;
@@ -177,6 +178,12 @@ task automatic check_behind_ports();
     expect_equal("OUTPUT_DROPPED while four ports are behind", 64'(count_dropped - dropped_before), 64'd0);
     step($sformatf("behind ports: %0d records of port 1 dropped as late, none at the output",
                    count_late[1] - late_before[1]));
+
+    // Lengthen the allowance of port 0 alone
+    // Its bound then stays below its own record, so the merge's passed time rests at that
+    // record's time, and the reference time equals the last time out while port 1 sends.
+    config_write(ADDRESS_ALLOWANCE, BEHIND_HOLD_ALLOWANCE);
+    config_wait("port 0 holds the passed time");
 
     // Put the last time out on a value with bits 21:0 at 0
     step("record of port 1 one unit below the last time out, then one at it");

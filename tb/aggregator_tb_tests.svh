@@ -1450,7 +1450,8 @@ localparam int RELOCK_WAIT = 40;
 
 // Step master time back while sixteen ports run at line rate, so that each
 // port relocks at its next sample
-task automatic relock_after_step(input int low, input int high, input int step_ns);
+task automatic relock_after_step(input int low, input int high, input int step_ns,
+                                input logic [31:0] idle_limit = RESET_IDLE_LIMIT);
     logic [63:0] step_units;
     int step_cycle;
     int first;
@@ -1458,7 +1459,8 @@ task automatic relock_after_step(input int low, input int high, input int step_n
     int waited;
     logic all_relocked;
     step_units = 64'(step_ns) * 64'd65536;
-    step($sformatf("sixteen ports at line rate, samples %0d to %0d cycles apart", low, high));
+    step($sformatf("sixteen ports at line rate, samples %0d to %0d cycles apart, IDLE_LIMIT %0d", low, high, idle_limit));
+    config_write(ADDRESS_IDLE_LIMIT, idle_limit);
     configure(16'hffff, RESET_ALLOWANCE);
     lock_ports(16'hffff);
     line_rate_traffic(16'hffff);
@@ -1498,6 +1500,94 @@ task automatic relock_after_step(input int low, input int high, input int step_n
     sampling_low = 0;
     wait_cycles(600);
     finish_traffic($sformatf("step of %0d ns", step_ns));
+endtask
+
+// Bring the next samples of some ports forward and wait until every one has relocked
+task automatic relock_soon(input logic [15:0] ports);
+    int start;
+    int when;
+    logic all_relocked;
+    start = cycle;
+    when = cycle + 20;
+    for (int k = 0; k < port_count; k++) begin
+        if (ports[k]) begin
+            sample_due[k] = when;
+            when += 97;
+        end
+    end
+    do begin
+        @(negedge clk_core);
+        all_relocked = 1'b1;
+        for (int k = 0; k < port_count; k++) begin
+            all_relocked &= !ports[k] || last_relock[k] > start;
+        end
+    end while (!all_relocked && cycle < when + 200);
+    for (int k = 0; k < port_count; k++) begin
+        if (ports[k] && last_relock[k] <= start) begin
+            fail($sformatf("port %0d did not relock at its sample", k));
+        end
+    end
+    step($sformatf("ports 0x%04h relocked back, the others not yet", ports));
+endtask
+
+// Step master time back while the output stage holds no time, after IDLE_LIMIT has expired
+task automatic relock_after_idle(input logic [15:0] ports, input logic [31:0] idle_limit);
+    step($sformatf("sixteen ports at line rate, IDLE_LIMIT %0d", idle_limit));
+    config_write(ADDRESS_IDLE_LIMIT, idle_limit);
+    configure(16'hffff, RESET_ALLOWANCE);
+    lock_ports(16'hffff);
+    line_rate_traffic(16'hffff);
+    start_sampling(20000, 45000);
+    watch_waits(LINE_RATE_WAIT);
+    wait_cycles(1500);
+    check_waits("before the idle time");
+
+    // Stop until the output stage has dropped its time
+    step($sformatf("traffic stops for %0d cycles", idle_limit + 500));
+    traffic_stop();
+    wait_cycles(int'(idle_limit) + 500);
+    if (last_out_valid) begin
+        fail("the output stage still holds a time after IDLE_LIMIT");
+    end
+
+    // Step back and resume once some ports have relocked
+    sampling_shift = -(64'd20 * MICROSECOND);
+    relock_soon(ports);
+    line_rate_traffic(16'hffff);
+    watch_waits(RELOCK_WAIT);
+    wait_cycles(4000);
+    check_waits("relocked after the idle time");
+    sampling_low = 0;
+    finish_traffic("relocked after the idle time");
+endtask
+
+// Relock some ports back after a core reset, before any record has left
+task automatic relock_after_core_reset(input logic [15:0] ports);
+    step("sixteen ports at line rate before a core reset");
+    configure(16'hffff, RESET_ALLOWANCE);
+    lock_ports(16'hffff);
+    line_rate_traffic(16'hffff);
+    wait_cycles(600);
+    finish_traffic("before the core reset");
+
+    step("core reset, then every port locked");
+    core_reset();
+    config_wait("after the core reset");
+    lock_ports(16'hffff);
+    start_sampling(20000, 45000);
+    sampling_shift = -(64'd20 * MICROSECOND);
+    relock_soon(ports);
+    if (records_out != 0) begin
+        fail($sformatf("%0d records left before the traffic", records_out));
+    end
+
+    step("sixteen ports at line rate after the relock");
+    line_rate_traffic(16'hffff);
+    watch_waits(RELOCK_WAIT);
+    wait_cycles(4000);
+    check_waits("relocked before the first record");
+    sampling_low = 0;
+    finish_traffic("relocked before the first record");
 endtask
 
 // Relock one port 20 us ahead with a wrong sample, then back with the next
@@ -1668,6 +1758,12 @@ task automatic test_relock();
     relock_ahead_and_back(9);
     bench_start();
     relock_after_step(20000, 45000, 5000);
+    bench_start();
+    relock_after_step(20000, 45000, 20000, 0);
+    bench_start();
+    relock_after_idle(16'h2481, 2000);
+    bench_start();
+    relock_after_core_reset(16'h1842);
     bench_start();
     check_relock_old_key(5, 10);
     bench_start();

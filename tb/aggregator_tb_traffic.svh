@@ -83,6 +83,8 @@ logic [63:0] last_out_time;
 logic [3:0]  last_out_port;
 logic        last_out_valid;
 int          last_out_cycle;
+logic [63:0] scale_reach;
+logic        scale_reach_valid;
 logic [63:0] port_last_out [PORTS];
 logic        port_last_out_valid [PORTS];
 logic [15:0] trace_ports = '0;
@@ -294,16 +296,42 @@ function automatic void push_entry(input int port, input entry_t record);
     end
 endfunction
 
-// After a relock, a record below the last record out may be dropped as late while its port is
-// behind, or at the output stage once the port is present again. The margin covers the records
-// that other ports send while this one travels to the late check and the output stage.
+// Note the highest time that a port's scale has reached
+function automatic void note_reach(input logic [63:0] common);
+    if (!scale_reach_valid || earlier(scale_reach, common)) begin
+        scale_reach = common;
+        scale_reach_valid = 1'b1;
+    end
+endfunction
+
+// Highest bound that a port may have sent
+function automatic logic [63:0] bound_ceiling(input int port, input servo_t servo);
+    return convert(servo, estimate_of(port, 64)) - 64'(core_allowance[port]);
+endfunction
+
+// After a relock, a record below the reference time may be dropped as late while its port is
+// behind, or at the output stage once the port is present again. The reference is the later of
+// the last time out and the merge's passed time, so the bench takes the highest time out or
+// bound of a scale since reset, and the bounds of the other ports. The margin covers the
+// records that other ports send while this one travels to the late check and the output stage.
 function automatic logic behind(input int port, input entry_t record);
     logic [63:0] reach;
     logic [63:0] lowest;
-    if (!last_out_valid || core_idle_limit == 0) begin
+    logic        known;
+    reach = scale_reach;
+    known = scale_reach_valid;
+    for (int k = 0; k < PORTS; k++) begin
+        if (k != port && core_enable[k] && port_servo[k].locked) begin
+            if (!known || earlier(reach, bound_ceiling(k, port_servo[k]))) begin
+                reach = bound_ceiling(k, port_servo[k]);
+                known = 1'b1;
+            end
+        end
+    end
+    if (!known) begin
         return 1'b0;
     end
-    reach = last_out_time + cycles_to_units(BEHIND_MARGIN);
+    reach = reach + cycles_to_units(BEHIND_MARGIN);
     lowest = record.two_states && earlier(record.common_after, record.common_before) ? record.common_after : record.common_before;
     return earlier(lowest, reach);
 endfunction
@@ -504,6 +532,7 @@ function automatic void record_out(input logic [3:0] port, input logic [63:0] co
     end
     port_last_out[port] = common;
     port_last_out_valid[port] = 1'b1;
+    note_reach(common);
     last_out_time = common;
     last_out_port = port;
     last_out_valid = 1'b1;
@@ -604,6 +633,7 @@ function automatic void predict_sample(input int port, input logic [63:0] local_
 
     // Let a relock discard every record that the port still holds, and let its new records fall behind
     if (relocked && port_servo_old[port].locked) begin
+        note_reach(bound_ceiling(port, port_servo_old[port]));
         for (int i = ring_head[port]; i != ring_tail[port]; i = (i + 1) % RING) begin
             if (ring[port][i].kind == CLASS_ACCEPT) begin
                 ring[port][i].kind = CLASS_EITHER;
@@ -773,6 +803,7 @@ function automatic void clear_core_state();
     records_out = 0;
     samples_sent = 0;
     last_out_valid = 1'b0;
+    scale_reach_valid = 1'b0;
 endfunction
 
 task automatic core_reset_end();
