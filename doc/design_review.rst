@@ -308,7 +308,8 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
        rises with the present ports' bounds and is dropped once every port is
        absent.
      - ``relock``: step back with ``IDLE_LIMIT`` = 0 and samples 20,000 to
-       45,000 cycles apart
+       45,000 cycles apart, after an idle timeout and before the first
+       record out; ``joins``: the passed time alone decides a port's fate
    * - J5. A step of master time forward
      - The ports that relock first wait for the others' bounds, and with
        samples 20,000 or more cycles apart their ``cap_ready`` falls.
@@ -360,7 +361,7 @@ a layout figure stay open in ``signoff/pending`` until that figure passes.
      - serious
      - The reference is the later of the last time out and the passed time,
        which rose with the bounds through the idle time.
-     - none yet
+     - ``relock``: step back during an idle time of 20,000 cycles
    * - P2. Wrong first lock while alone
      - Port 0 locks first, on a sample 10 s ahead, and its records leave.
        Once it relocks back, every port is behind the last time out, and

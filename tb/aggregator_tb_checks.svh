@@ -304,6 +304,134 @@ task automatic check_join_discards();
     finish_traffic("join discards");
 endtask
 
+// Passed time as the only reference
+// Port 13 is alone in the right half of the tree and the others are in the left half, so the
+// root takes its key from one half at a time. Port 13's step lies 255 cycles beyond its margin
+// (ALLOWANCE + RELOCK_LIMIT, 495 cycles). Port 4's step of 350 cycles keeps it present, and it
+// would bring port 13 inside the margin if the passed time followed port 4's keys down.
+localparam int          PASSED_PORT = 13;
+localparam int          DIP_PORT = 4;
+localparam logic [15:0] PASSED_SENDERS = 16'h004A;
+localparam logic [31:0] PASSED_ALLOWANCE = 32'h0200_0000;
+localparam int          PASSED_STEP = 750;
+localparam int          PASSED_AHEAD = 2000;
+localparam int          PARKED_RECORDS = 4;
+localparam int          DIP_STEP = 350;
+localparam int          DIP_CYCLES = 60;
+localparam int          ALONE_RECORDS = 20;
+
+// Relock a port onto master time plus a shift
+task automatic relock_port(input int port, input logic [63:0] shift, input int settle = 100);
+    int start;
+    start = cycle;
+    sample_at(cycle + 2, port, SAMPLE_MASTER, 64'd0, shift);
+    wait_samples_sent();
+    if (last_relock[port] <= start) begin
+        fail($sformatf("port %0d did not relock", port));
+    end
+    wait_cycles(settle);
+endtask
+
+// Send a number of records from one port and wait until the last is taken
+task automatic send_records(input int port, input int count);
+    traffic(port, MODE_PERIODIC, 20, 0, count);
+    while (traffic_left[port] != 0 || present_valid[port]) begin
+        @(negedge clk_core);
+    end
+endtask
+
+// With IDLE_LIMIT at 0 the output stage holds no time, so the merge's passed time alone
+// decides whether port 13 is behind, through its discards, a dip of another port's keys and
+// the drop once every port is absent
+task automatic check_passed_time();
+    logic [15:0] ports;
+    logic [31:0] accepted_before;
+    logic [31:0] late_before;
+    logic [31:0] dropped_before;
+    int          transferred_before;
+    int          emitted_before;
+
+    ports = PASSED_SENDERS | (16'(1) << DIP_PORT) | (16'(1) << PASSED_PORT);
+    step("ports 1, 3 and 6 at line rate with IDLE_LIMIT 0");
+    config_write(ADDRESS_IDLE_LIMIT, 32'd0);
+    config_write(ADDRESS_RELOCK_LIMIT, JOIN_RELOCK_LIMIT);
+    configure(ports, PASSED_ALLOWANCE);
+    lock_ports(ports);
+    line_rate_traffic(PASSED_SENDERS);
+    wait_cycles(300);
+    watch_latency(PASSED_SENDERS);
+    wait_cycles(1200);
+    check_latency("passed time alone", PASSED_ALLOWANCE);
+
+    // Park records of port 13 ahead of the others, then discard them
+    // The discarded records win at the root ahead of every other record. If the passed time
+    // took their keys, the line-rate ports would fall behind.
+    step($sformatf("port 13 parks %0d records %0d cycles ahead, then relocks %0d cycles back",
+                   PARKED_RECORDS, PASSED_AHEAD, PASSED_STEP));
+    read_counts("before port 13 moves ahead");
+    accepted_before = count_accepted[PASSED_PORT];
+    dropped_before = count_dropped;
+    relock_port(PASSED_PORT, cycles_to_units(PASSED_AHEAD));
+    send_records(PASSED_PORT, PARKED_RECORDS);
+    wait_cycles(50);
+    relock_port(PASSED_PORT, -cycles_to_units(PASSED_STEP));
+    read_counts("after port 13 relocked back");
+    expect_equal("port 13 ACCEPTED while ahead", 64'(count_accepted[PASSED_PORT] - accepted_before), 64'(PARKED_RECORDS));
+    expect_equal("OUTPUT_DROPPED for the parked records", 64'(count_dropped - dropped_before), 64'(PARKED_RECORDS));
+
+    // Send from port 13 while it is behind, and move port 4 back for a moment
+    // Port 4's keys then win below the passed time, which must hold.
+    step("port 13 sends at line rate while behind");
+    accepted_before = count_accepted[PASSED_PORT];
+    late_before = count_late[PASSED_PORT];
+    dropped_before = count_dropped;
+    transferred_before = transferred[PASSED_PORT];
+    emitted_before = emitted[PASSED_PORT];
+    line_rate_traffic(16'(1) << PASSED_PORT);
+    watch_latency(PASSED_SENDERS);
+    wait_cycles(600);
+    check_latency("beside a port behind the passed time", PASSED_ALLOWANCE);
+    step($sformatf("port 4 relocks %0d cycles back for %0d cycles", DIP_STEP, DIP_CYCLES));
+    relock_port(DIP_PORT, -cycles_to_units(DIP_STEP), DIP_CYCLES);
+    relock_port(DIP_PORT, 64'd0, 600);
+    traffic_stop();
+    drain("port 13 behind");
+    read_counts("after port 13 sent while behind");
+    expect_equal("port 13 LATE while behind", 64'(count_late[PASSED_PORT] - late_before),
+                 64'(transferred[PASSED_PORT] - transferred_before));
+    expect_equal("port 13 ACCEPTED while behind", 64'(count_accepted[PASSED_PORT] - accepted_before), 64'd0);
+    expect_equal("port 13 records out while behind", 64'(emitted[PASSED_PORT] - emitted_before), 64'd0);
+    expect_equal("OUTPUT_DROPPED while port 13 is behind", 64'(count_dropped - dropped_before), 64'd0);
+    step($sformatf("port 13: %0d records dropped as late while behind", count_late[PASSED_PORT] - late_before));
+
+    // Leave port 13 alone, far behind
+    // Only the drop of the passed time, once the others are absent and the merge has drained,
+    // lets its records through.
+    step("port 13 relocks 20 us back and every other port is disabled");
+    relock_port(PASSED_PORT, -BEHIND_STEP);
+    config_write(ADDRESS_PORT_ENABLE, 32'(16'(1) << PASSED_PORT));
+    config_wait("port 13 alone");
+    wait_cycles(100);
+    read_counts("before port 13 sends alone");
+    accepted_before = count_accepted[PASSED_PORT];
+    late_before = count_late[PASSED_PORT];
+    emitted_before = emitted[PASSED_PORT];
+    send_records(PASSED_PORT, ALONE_RECORDS);
+    drain("port 13 alone");
+    read_counts("after port 13 sent alone");
+    expect_equal("port 13 ACCEPTED alone", 64'(count_accepted[PASSED_PORT] - accepted_before), 64'(ALONE_RECORDS));
+    expect_equal("port 13 LATE alone", 64'(count_late[PASSED_PORT] - late_before), 64'd0);
+    expect_equal("port 13 records out alone", 64'(emitted[PASSED_PORT] - emitted_before), 64'(ALONE_RECORDS));
+    step($sformatf("port 13 alone: %0d of %0d records left", emitted[PASSED_PORT] - emitted_before, ALONE_RECORDS));
+
+    // Restore the limits and disable the port
+    config_write(ADDRESS_IDLE_LIMIT, RESET_IDLE_LIMIT);
+    config_write(ADDRESS_RELOCK_LIMIT, RESET_RELOCK_LIMIT);
+    config_write(ADDRESS_PORT_ENABLE, 32'd0);
+    config_wait("limits restored");
+    finish_traffic("passed time alone");
+endtask
+
 // Run a port on a step of 0.0963 units a cycle and lock it. Its estimate
 // then moves by one unit 10382 steps after the lock sample arrives, and a
 // fraction that loses 2^12 on some steps moves it about 100 cycles later.
@@ -379,6 +507,8 @@ task automatic test_joins();
     check_behind_ports();
     bench_start();
     check_join_discards();
+    bench_start();
+    check_passed_time();
 endtask
 
 // Step fractions of the estimate and of the trim accumulator

@@ -1561,6 +1561,40 @@ task automatic relock_after_idle(input logic [15:0] ports, input logic [31:0] id
     finish_traffic("relocked after the idle time");
 endtask
 
+// Step master time back during an idle time that IDLE_LIMIT does not end
+// The idle time is longer than the step, so the relocked ports are not behind the last time
+// out, which stood still. They are behind the merge's passed time, which rose with the bounds.
+task automatic relock_during_idle(input logic [15:0] ports, input int idle);
+    step($sformatf("sixteen ports at line rate, IDLE_LIMIT %0d", RESET_IDLE_LIMIT));
+    config_write(ADDRESS_IDLE_LIMIT, RESET_IDLE_LIMIT);
+    configure(16'hffff, RESET_ALLOWANCE);
+    lock_ports(16'hffff);
+    line_rate_traffic(16'hffff);
+    watch_waits(LINE_RATE_WAIT);
+    wait_cycles(1500);
+    check_waits("before the idle time");
+
+    // Stop for less than IDLE_LIMIT, so that the order check keeps its time
+    step($sformatf("traffic stops for %0d cycles", idle));
+    traffic_stop();
+    wait_cycles(idle);
+    if (!last_out_valid) begin
+        fail("the output stage dropped its time within IDLE_LIMIT");
+    end
+
+    // Step back and resume once some ports have relocked
+    // Sampling starts only now, so that no other port relocks before the traffic ends.
+    start_sampling(20000, 45000);
+    sampling_shift = -(64'd20 * MICROSECOND);
+    relock_soon(ports);
+    line_rate_traffic(16'hffff);
+    watch_waits(RELOCK_WAIT);
+    wait_cycles(4000);
+    check_waits("relocked during the idle time");
+    sampling_low = 0;
+    finish_traffic("relocked during the idle time");
+endtask
+
 // Relock some ports back after a core reset, before any record has left
 task automatic relock_after_core_reset(input logic [15:0] ports);
     step("sixteen ports at line rate before a core reset");
@@ -1762,6 +1796,8 @@ task automatic test_relock();
     relock_after_step(20000, 45000, 20000, 0);
     bench_start();
     relock_after_idle(16'h2481, 2000);
+    bench_start();
+    relock_during_idle(16'h8421, 20000);
     bench_start();
     relock_after_core_reset(16'h1842);
     bench_start();

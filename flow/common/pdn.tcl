@@ -52,6 +52,16 @@ set reach [expr {round(0.8 * $geometry::strap_pitch * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set m2 [[$block getTech] findLayer M2]
 set blocked 0
+
+# Leave the tap cells their sites, since a blockage over a placed cell fails the placement check
+set taps {}
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set taps [lsort -integer -index 0 $taps]
 foreach name {VDD VSS} {
     set rails {}
     set cuts {}
@@ -89,7 +99,20 @@ foreach name {VDD VSS} {
             set from [expr {max($west, $a + $reach)}]
             set to [expr {min($east, $b - $reach)}]
             if {$to <= $from} continue
-            odb::dbBlockage_create $block $from [expr {$y - $row_height}] $to [expr {$y + $row_height}]
+            set low [expr {$y - $row_height}]
+            set high [expr {$y + $row_height}]
+            set start $from
+            foreach tap $taps {
+                lassign $tap tap_west tap_south tap_east tap_north
+                if {$tap_north <= $low || $tap_south >= $high || $tap_east <= $start || $tap_west >= $to} continue
+                if {$tap_west > $start} {
+                    odb::dbBlockage_create $block $start $low $tap_west $high
+                }
+                set start [expr {max($start, $tap_east)}]
+            }
+            if {$start < $to} {
+                odb::dbBlockage_create $block $start $low $to $high
+            }
             puts "pdn: $name rail at y = [expr {$y / double($dbu)}] blocked from x = [expr {$from / double($dbu)}] to [expr {$to / double($dbu)}]"
             incr blocked
         }
