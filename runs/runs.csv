@@ -145,3 +145,8 @@ merge,clock tree repair (SLVT target 23% at placement; SLVT 27.0%),19.3,,7.1,,,,
 normalizer,global route (held key register; 51.6% utilization; stopped for commit 9774442),-31.2,,-8.5,,,11386,,eecd296,join_rules.rst
 merge,sign-off (changed RTL; SIGNOFF PASS; build/signoff/merge),36.3,0.0,3.8,0,0,6940,42999,9774442,join_rules.rst
 normalizer,global route (changed RTL; 50.7% utilization),-38.8,,3.4,,,11171,63822,9774442,join_rules.rst
+normalizer,sign-off (SIGNOFF FAIL: setup on the servo's replace select; VSS drop 0.522% on the bottom rail; mutants with that commit's bench),-14.4,-24.4,3.3,0,0,8799,63826,9774442,passed_time.rst
+aggregator,global route (against the 9774442 partitions; overflow 2682),-180.9,-584.9,-145.9,2682,,,37598,9774442,passed_time.rst
+aggregator,route repair on the routed wires (before sizing; machine stopped in its detailed route),-147.8,,-13.7,0,0,,,9774442,passed_time.rst
+normalizer,synthesis (servo select formed both ways),,,,,,9763,,4ea6b4b,passed_time.rst
+merge,synthesis (passed time at the root),,,,,,5619,,4ea6b4b,passed_time.rst

@@ -16,7 +16,8 @@ the routed top `runs/aggregator_routed.png`, and the routed ECO revision
 ## Status
 
 **Not signed off.** The RTL changed after the last full build. Commits
-0c492c9, eecd296 and 9774442 mend three faults found at the ports:
+0c492c9, eecd296, 9774442, 1ce23f3 and 8816a82 mend four faults found at the
+ports:
 
 - A relock of a locked port lowered its bound while records converted with
   the old offset stayed queued ahead of its new ones. After a step of master
@@ -25,24 +26,40 @@ the routed top `runs/aggregator_routed.png`, and the routed ECO revision
   relock is now a leave and a join, a join discards the port's records
   converted before it (they leave with the new `merged_discarded` and the
   output stage drops and counts them), and a port whose bound lies more than
-  its allowance plus `RELOCK_LIMIT` below the last record out is behind and
+  its allowance plus `RELOCK_LIMIT` below the reference time is behind and
   absent at its leaf (*Interface*, section "Bounds and the late check";
   *Design review*, R15 and J1 to J10).
+- That reference was the last time out, which the output stage holds only
+  while its order check is armed. With `IDLE_LIMIT` = 0, before the first
+  record out, after an idle timeout and through any idle time, a port
+  relocked 20 us back still held the others (records waited up to 16,303
+  cycles at the pins). The merge's root now keeps a passed time, the highest
+  key that has won there, and the reference is the later of the two
+  (*Design review*, J4 and P1 to P6).
 - A `STATUS_PORT` write during a snapshot mixed two ports' servo words.
 - A port that does not take part turned present at its leaf, with a stale or
   unknown key, for each record that it dropped.
 
-The bench runs that fail before these commits and pass after them, the
-models, the synthesis figures and the floorplan change are in
-`runs/join_rules.rst`. The normalizer grew by 304 um2 at synthesis, so its
-outline is now 119.232 x 186.84 um and the die 512.352 x 248.13 um (commit
-93a266d). The machine that held the earlier builds was replaced, and a
-`make -j3 signoff` of the new RTL (commit 9774442) from an empty `build`
-was under way at this landing. The merge is built and gives `SIGNOFF PASS
-merge` (26 checks): setup +36.3 ps at SS, hold +3.8 ps at FF, SLVT 27.0%,
-47% utilization, IR drop 0.27%, clock slew 54.6 ps at TT. The normalizer was
-in its detailed route (50.7% at global route), and the top and the ECO
-revision had not started.
+The bench runs that fail before these commits and pass after them are in
+`runs/join_rules.rst` and `runs/passed_time.rst`. The normalizer's outline is
+119.232 x 186.84 um and the die 512.352 x 248.13 um (commit 93a266d).
+
+The machine that held the earlier builds was replaced. A `make -j3 signoff`
+of commit 9774442 gave `SIGNOFF PASS merge` (setup +36.3 ps at SS, hold
++3.8 ps at FF, SLVT 27.0%) and `SIGNOFF FAIL normalizer`: setup -14.4 ps at
+SS on the servo's replace select, 0.522% of VSS drop against its 0.5% share
+on a bottom rail that pdngen had left with a via every 20.7 um, and mutants
+at 80% with that commit's bench. Commit 1ce23f3 moves the select behind the
+adders and blocks the rows beside rail stretches far from a via
+(`runs/passed_time.rst`). The machine stopped in the top's route repair. A
+`make -j3 signoff` of commit 37b4f88 was under way at this landing, so no
+level of the current design is signed off yet, and the own checks have not
+run on it.
+
+The top's LEF abstract and SS and FF Liberty models of both revisions, and
+SPEF at SS and FF for every level, are now built by `make views` and the
+final targets (commit 4ea6b4b). They were run on the routed top of the
+9774442 build before its route repair, not yet on a final database.
 
 The figures below are from the clean rebuild on commit ebad3f4, with the RTL
 before these commits, and stand until the new build replaces them. That
@@ -79,7 +96,7 @@ read 1.22% and 1.52% with every layer from V6 up ideal
 spreads that current along the straps, stands in.
 
 **The RTL was frozen at commit f0e3a4a** (`runs/rtl_freeze_review.rst`) and
-changed after the freeze by the three mends above.
+changed after the freeze by the four mends above.
 
 The ECO revision (`runs/aggregator_eco.rst`) is built on the base's routed
 database by `make final-aggregator-eco`: the sync pins move to the south
@@ -175,6 +192,7 @@ Until the new build has run, no run of `make signoff` has given
 | `make model` | the two Murphi models (Debian's `rumur`, installed with `apt-get install rumur`) |
 | `make place-normalizer`, `make final-merge`, `make final-aggregator` | a level through placement, or through routing to its final reports |
 | `make final-aggregator-eco` | the ECO revision on the routed base, to its final reports, GDS and picture |
+| `make views` | every level's LEF abstract and Liberty models (`views-LEVEL` for one level); the final targets write SPEF at SS and FF |
 | `make own-checks` | scan flush, SLVT share, flat timing, clock skew, routed floorplan and top-level drop checks |
 | `make own-checks-eco` | scan flush, SLVT share, flat timing, clock skew and top-level drop on the ECO revision, against its own constraints |
 | `make signoff` | every level to GDS, the ECO revision too, the `signoff` command at every level and on the ECO revision (recording its figures, each level's run starting once that level is built), then the own checks of both revisions; `make -j3 signoff` runs the partitions side by side |
