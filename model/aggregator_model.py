@@ -166,7 +166,7 @@ class Port:
         else:
             self.bound = later_of(self.bound, candidate)
 
-    def take(self, timestamp, descriptor, config, last_out):
+    def take(self, timestamp, descriptor, config, reference):
         """Late check of one transferred record. Returns the accepted record or None."""
         if not self.taking_part:
             self.absent += 1
@@ -174,7 +174,7 @@ class Port:
         if self.joined:
             self.update_bound(config)
         common = self.servo.convert(timestamp)
-        if earlier(common, self.bound) or (self.behind and earlier(common, last_out)):
+        if earlier(common, self.bound) or (self.behind and reference is not None and earlier(common, reference)):
             self.late += 1
             return None
         self.behind = False
@@ -227,6 +227,7 @@ class Aggregator:
         self.pending = [None] * PORTS
         self.turn = [0] * (PORTS // PORTS_PER_NORMALIZER)
         self.output = OutputStage()
+        self.passed = None
         self.sync_taken = 0
         self.sync_dropped = 0
         self.configured = True
@@ -281,13 +282,17 @@ class Aggregator:
                     break
 
     def capture(self, port, timestamp, descriptor):
-        accepted = self.ports[port].take(timestamp, descriptor, self.config, self.output.last)
+        accepted = self.ports[port].take(timestamp, descriptor, self.config, self.reference())
         if accepted is not None:
             self.ports[port].leaf.append(accepted)
         return accepted is not None
 
     def merge(self):
-        """The record that the tree emits this cycle, if any: the smallest key by time, then port."""
+        """The record that the tree emits this cycle, if any: the smallest key by time, then port.
+
+        The winning key, bound or record, also raises the passed time, which is dropped once every
+        port is absent and no record waits.
+        """
         best = None
         for port in self.ports:
             if port.leaf:
@@ -298,16 +303,33 @@ class Aggregator:
                 continue
             if best is None or earlier(key[0], best[0]) or (key[0] == best[0] and key[1] < best[1]):
                 best = key
-        if best is None or not best[2]:
+        if best is None:
+            self.passed = None
+            return None
+        if self.passed is None or not earlier(best[0], self.passed):
+            self.passed = best[0]
+        if not best[2]:
             return None
         return self.ports[best[1]].leaf.pop(0)
 
+    def reference(self):
+        """The later of the last record out, while the order check holds it, and the passed time."""
+        times = []
+        if self.output.last_valid and self.config.idle_limit:
+            times.append(self.output.last)
+        if self.passed is not None:
+            times.append(self.passed)
+        if not times:
+            return None
+        return times[0] if len(times) == 1 else later_of(times[0], times[1])
+
     def update_behind(self, port):
-        """A port is behind while its bound lies more than its allowance plus RELOCK_LIMIT below the last record out."""
-        if not (port.taking_part and self.output.last_valid and self.config.idle_limit):
+        """A port is behind while its bound lies more than its allowance plus RELOCK_LIMIT below the reference time."""
+        reference = self.reference()
+        if not port.taking_part or reference is None:
             port.behind = False
             return
-        reach = wrap64(self.output.last - self.config.allowance[port.index] - self.config.relock_limit)
+        reach = wrap64(reference - self.config.allowance[port.index] - self.config.relock_limit)
         port.behind = earlier(port.bound, reach)
 
     def step(self):
@@ -498,42 +520,43 @@ def self_check(seed):
             failures.append("records leave in time and port order")
             break
 
-    print("checking a step of master time back under traffic")
-    config = Config(port_enable=0x000F, allowance=[4 * 69905] * PORTS)
-    model = Aggregator(config)
-    step_back = 20_000 * UNITS_PER_NS
-    locals_ = [generator.getrandbits(64) for _ in range(4)]
-    for index in range(4):
-        model.sync(index, locals_[index], master)
-    relock_cycles = {1200: 0, 1500: 1, 1800: 2, 2100: 3}
-    sent = [0] * 4
-    emitted = []
-    relocked = False
-    for cycle in range(30000):
-        now = cycle + 8
-        if cycle in relock_cycles:
-            index = relock_cycles[cycle]
-            model.sync(index, wrap64(locals_[index] + now * 69905), wrap64(master + now * 69905 - step_back))
-            relocked = True
+    for idle_limit in (Config().idle_limit, 0):
+        print(f"checking a step of master time back under traffic, IDLE_LIMIT {idle_limit}")
+        config = Config(port_enable=0x000F, allowance=[4 * 69905] * PORTS, idle_limit=idle_limit)
+        model = Aggregator(config)
+        step_back = 20_000 * UNITS_PER_NS
+        locals_ = [generator.getrandbits(64) for _ in range(4)]
         for index in range(4):
-            if (cycle + 7 * index) % 25 == 0:
-                model.capture(index, wrap64(locals_[index] + now * 69905), (index << 44) | sent[index])
-                sent[index] += 1
-        record = model.step()
-        if record is not None:
-            emitted.append((cycle, record))
-    counters = model.counters()
-    for index in range(4):
-        total = counters["ACCEPTED"][index] + counters["LATE"][index] + counters["ABSENT"][index]
-        expect(total == sent[index], f"port {index}: counters cover every record across the step")
-    expect(relocked and sum(counters["LATE"]) > 0, "records of the new scale below the last record out are late")
-    expect(sum(counters["ACCEPTED"]) == counters["MERGED"] + counters["OUTPUT_DROPPED"] + sum(len(p.leaf) for p in model.ports),
-           "every accepted record is emitted, dropped at the output or still held")
-    expect(any(cycle > 2100 + step_back // 69905 + 1000 for cycle, _ in emitted), "records leave again after the step")
-    for (_, before), (_, after) in zip(emitted, emitted[1:]):
-        if earlier(after[0], before[0]):
-            failures.append("records leave in time order across the step")
-            break
+            model.sync(index, locals_[index], master)
+        relock_cycles = {1200: 0, 1500: 1, 1800: 2, 2100: 3}
+        sent = [0] * 4
+        emitted = []
+        relocked = False
+        for cycle in range(30000):
+            now = cycle + 8
+            if cycle in relock_cycles:
+                index = relock_cycles[cycle]
+                model.sync(index, wrap64(locals_[index] + now * 69905), wrap64(master + now * 69905 - step_back))
+                relocked = True
+            for index in range(4):
+                if (cycle + 7 * index) % 25 == 0:
+                    model.capture(index, wrap64(locals_[index] + now * 69905), (index << 44) | sent[index])
+                    sent[index] += 1
+            record = model.step()
+            if record is not None:
+                emitted.append((cycle, record))
+        counters = model.counters()
+        for index in range(4):
+            total = counters["ACCEPTED"][index] + counters["LATE"][index] + counters["ABSENT"][index]
+            expect(total == sent[index], f"port {index}: counters cover every record across the step")
+        expect(relocked and sum(counters["LATE"]) > 0, f"IDLE_LIMIT {idle_limit}: records of the new scale below the reference time are late")
+        expect(sum(counters["ACCEPTED"]) == counters["MERGED"] + counters["OUTPUT_DROPPED"] + sum(len(p.leaf) for p in model.ports),
+               "every accepted record is emitted, dropped at the output or still held")
+        expect(any(cycle > 2100 + step_back // 69905 + 1000 for cycle, _ in emitted), "records leave again after the step")
+        for (_, before), (_, after) in zip(emitted, emitted[1:]) if idle_limit else []:
+            if earlier(after[0], before[0]):
+                failures.append("records leave in time order across the step")
+                break
 
     print("checking the output stage idle restart")
     stage = OutputStage()
