@@ -286,8 +286,8 @@ number.
 Every entry slot of the leaves and nodes, and the root's output register,
 loads through its own clock gate instead of a hold multiplexer. Only the
 discard mark of each slot loads without a gate, because a discard must reach
-slots whose data stay put. At ``NODE_DEPTH`` 2 the merge has 10,717 flops and
-93 clock gates.
+slots whose data stay put. At ``NODE_DEPTH`` 2 the merge has 10,848 flops and
+94 clock gates.
 
 Leaf rules
 ^^^^^^^^^^
@@ -615,8 +615,10 @@ Clock-gated slots brought it to 38,197 (*Merge first synthesis*).
      - 109
    * - reset synchronizer
      - 5
+   * - passed time: winning key, highest key, flags
+     - 131
    * - total
-     - 10,717
+     - 10,848
 
 .. list-table::
    :header-rows: 1
@@ -624,20 +626,22 @@ Clock-gated slots brought it to 38,197 (*Merge first synthesis*).
    * - Merge content
      - Area (um2)
    * - standard cells at synthesis
-     - 5,572
-   * - scan flops, 10,606 x 0.0729
-     - 773
+     - 5,619
+   * - scan flops, 10,846 x 0.0729
+     - 791
    * - tree and repair, 15%
-     - 952
+     - 962
    * - routed total
-     - 7,297
+     - 7,372
    * - core at 50%
-     - 14,594
+     - 14,744
 
-The merge's core is 507.168 um wide, so it needs 28.78 um of height, rounded
-up to 107 rows. With one row of inset above and below, the outline is
+The merge's core is 507.168 um wide, so it needs 29.07 um of height, a
+little over 107 rows (28.89 um). The outline keeps 107 rows, because the
+routed merge of commit 9774442 filled 47% of its core, less than this
+estimate's 50%. With one row of inset above and below, the outline is
 508.032 x 29.43 um. The two synchronizer flops of the reset synchronizer stay
-off the scan chains, so 10,715 of the 10,717 flops are scan flops.
+off the scan chains, so 10,846 of the 10,848 flops are scan flops.
 
 The top's own logic came in 2.8 times over its estimate, mainly in the
 registers of the crossings: the two 1,825-bit snapshot banks, the 753-bit send
