@@ -107,8 +107,8 @@ module normalizer_servo (
     // A replaced sample's error is added to that of its replacement. Each
     // port's register sums its own base and error, so that the sample's port
     // selects only the clock gate and not the 55-bit operands. The sum is
-    // formed both ways and the replace decision, which comes late from the
-    // pick, only selects one of them.
+    // formed both ways, each in one three-operand add, and the replace
+    // decision, which comes late from the pick, only selects one of them.
     wire arrival_replaces = pending_valid[sample_port] & !(pick & pick_select[sample_port]);
 
     assign arrival = {4{sample_valid & configured}} & sample_select;
@@ -122,7 +122,7 @@ module normalizer_servo (
             reg [54:0] error;
             wire       replaces = pending_valid[i] & !(pick & pick_select[i]);
             wire [54:0] fresh = sample_local[54:0] - trim_base[64*i +: 55];
-            wire [54:0] summed = error + fresh;
+            wire [54:0] summed = error + sample_local[54:0] - trim_base[64*i +: 55];
 
             clock_gate u_pending_gate (
                 .clk         (clk),
