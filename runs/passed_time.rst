@@ -92,7 +92,14 @@ detailed route, and sign-off read -14.4 ps after it. The path runs from the
 servo's pending flags through the round-robin pick and a buffer tree of 48
 loads into the 55-bit three-operand add of each pending error. Commit
 1ce23f3 forms the error both with and without the carried one, so that the
-replace decision only selects between the two sums.
+replace decision only selects between the two sums. As first written
+(commit 1ce23f3) the carried sum added the error to the fresh one, so the two
+55-bit carry chains stood in series, and the rebuild's clock-tree repair read
+-148.0 ps before and -94.2 ps after repair, global route -122.5 ps, on
+``u_servo/pending[3].error[54]``. Commit 006251e forms each sum as one
+three-operand add. On the unplaced netlists at SS with ideal clocks the
+latest pending-error arrival is 5,393 ps, against 5,395 ps for the single sum
+of commit f72d0b7 and 5,681 ps for the series form.
 
 The drop lay on one rail. Every other row read at most 1.6 mV:
 
@@ -147,7 +154,10 @@ partitions failed their placement check at global placement::
 and the build stopped. The rail blockages covered one tap cell in each
 partition's bottom row. Commit 37b4f88 cuts them around every placed cell,
 after which the normalizer's grid gives no DPL-0004, and the build started
-again from the power grid.
+again from the power grid. Both partitions then passed their placement
+checks. The normalizer's run was stopped in detailed route for the servo's
+series adds (above) and started again from synthesis on commit 006251e,
+while the merge's went on.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +166,22 @@ again from the power grid.
      - Setup at SS (ps)
      - Hold at FF (ps)
      - Figures
-   * - normalizer, synthesis (commit 4ea6b4b)
+   * - normalizer, synthesis (commit 4ea6b4b, series adds)
      -
      -
-     - 9,763 um2 (9,857 before the servo change)
+     - 9,763 um2
+   * - normalizer, placement repair (commit 37b4f88, series adds)
+     - -58.6
+     -
+     - SLVT 21.9%
+   * - normalizer, global route (commit 37b4f88, series adds)
+     - -122.5
+     - +0.4
+     - 64,529 cells, SLVT 22.9%
+   * - merge, global route (commit 37b4f88)
+     - -11.8
+     - +2.9
+     - 43,335 cells, SLVT 26.9%
    * - merge, synthesis (commit 4ea6b4b)
      -
      -

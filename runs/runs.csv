@@ -150,3 +150,5 @@ aggregator,global route (against the 9774442 partitions; overflow 2682),-180.9,-
 aggregator,route repair on the routed wires (before sizing; machine stopped in its detailed route),-147.8,,-13.7,0,0,,,9774442,passed_time.rst
 normalizer,synthesis (servo select formed both ways),,,,,,9763,,4ea6b4b,passed_time.rst
 merge,synthesis (passed time at the root),,,,,,5619,,4ea6b4b,passed_time.rst
+normalizer,global route (servo sums in series; stopped in detailed route),-122.5,,0.4,,,,64529,37b4f88,passed_time.rst
+merge,global route (passed time),-11.8,,2.9,,,,43335,37b4f88,passed_time.rst
