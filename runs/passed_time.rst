@@ -178,6 +178,14 @@ while the merge's went on.
      - -122.5
      - +0.4
      - 64,529 cells, SLVT 22.9%
+   * - normalizer, placement repair (commit 006251e)
+     - +27.5
+     -
+     - SLVT 20.3%
+   * - normalizer, global route (commit 006251e)
+     - -23.3
+     - +2.9
+     - 64,185 cells, SLVT 20.5%
    * - merge, global route (commit 37b4f88)
      - -11.8
      - +2.9

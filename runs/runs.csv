@@ -152,3 +152,4 @@ normalizer,synthesis (servo select formed both ways),,,,,,9763,,4ea6b4b,passed_t
 merge,synthesis (passed time at the root),,,,,,5619,,4ea6b4b,passed_time.rst
 normalizer,global route (servo sums in series; stopped in detailed route),-122.5,,0.4,,,,64529,37b4f88,passed_time.rst
 merge,global route (passed time),-11.8,,2.9,,,,43335,37b4f88,passed_time.rst
+normalizer,global route (servo sums each a three-operand add),-23.3,,2.9,,,,64185,006251e,passed_time.rst
