@@ -194,3 +194,31 @@ while the merge's went on.
      -
      -
      - 5,619 um2, root 988 cells
+   * - normalizer, sign-off (commit ffd4710)
+     - +13.1
+     - +3.0
+     - ``SIGNOFF PASS``, 64,185 cells, 50.92%, IR 0.272%
+   * - merge, sign-off (commit ffd4710)
+     - +10.1
+     - +3.2
+     - ``SIGNOFF PASS``, 43,336 cells, 47.81%, IR 0.396%
+
+Full build on commit ffd4710
+----------------------------
+
+The machine was replaced before that build reached the top, so ``make -j3
+signoff`` ran again from an empty build folder on commit ffd4710, whose RTL,
+constraints and flow are those of commit 006251e. Each partition's stages
+gave the same figures as the interrupted build at the same thread count
+(normalizer global route -23.3 ps, merge -11.8 ps), and both partitions
+passed sign-off::
+
+    SIGNOFF PASS normalizer: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS merge: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The normalizer's route repair took setup from -23.3 ps at global route to
++13.1 ps at SS, hold is +3.0 ps at FF, and the VSS drop that failed on
+commit 9774442 reads 0.272% against its 0.5% share with the rail blockages of
+commit 37b4f88. Its mutants reach 100% (90% of the control mutants), and the
+routed core is 50.92% full. The merge reads +10.1 ps of setup at SS, +3.2 ps
+of hold at FF, 0.396% of drop and 47.81% utilization, with 90% of mutants.

@@ -34,32 +34,32 @@ aggregator_eco,wire_length_um,467562
 merge,bench_arrival_window_end_ns,8901
 merge,bench_arrival_window_start_ns,4638
 merge,bench_merge_records_per_kcycle,1000
-merge,cell_area_um2,6902.11
+merge,cell_area_um2,6966.92
 merge,core_area_um2,14652.1
 merge,die_area_um2,14951.4
 merge,excepted_endpoints,8
 merge,exceptions,4
-merge,hold_slack_ns,0.003776
+merge,hold_slack_ns,0.003194
 merge,max_delays_ns,3.32
 merge,period_ns,1.06667
-merge,power_mw,10.501
-merge,setup_slack_ns,0.036284
-merge,synth_cells,38936
-merge,timed_endpoints,43328
-merge,wire_length_um,250239
+merge,power_mw,10.4965
+merge,setup_slack_ns,0.01011
+merge,synth_cells,39387
+merge,timed_endpoints,43984
+merge,wire_length_um,253268
 normalizer,bench_arrival_window_end_ns,8901
 normalizer,bench_arrival_window_start_ns,4638
 normalizer,bench_merge_records_per_kcycle,1000
-normalizer,cell_area_um2,8549.25
-normalizer,core_area_um2,20965.3
-normalizer,die_area_um2,21182.8
+normalizer,cell_area_um2,8857.29
+normalizer,core_area_um2,22052
+normalizer,die_area_um2,22277.3
 normalizer,excepted_endpoints,8
 normalizer,exceptions,4
-normalizer,hold_slack_ns,0.001842
+normalizer,hold_slack_ns,0.003017
 normalizer,max_delays_ns,3.32
 normalizer,period_ns,1.06667
-normalizer,power_mw,67.6707
-normalizer,setup_slack_ns,0.003348
-normalizer,synth_cells,56901
-normalizer,timed_endpoints,35842
-normalizer,wire_length_um,395505
+normalizer,power_mw,67.808
+normalizer,setup_slack_ns,0.013084
+normalizer,synth_cells,59831
+normalizer,timed_endpoints,36598
+normalizer,wire_length_um,406947
