@@ -142,9 +142,35 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+set changed_nets [dict keys $touched]
+
+# Route afresh the nets that the repair's route left with violations, on new guides. The repair guides its
+# changed nets with FastRoute alone, which sent a hold buffer's net round the merge's west end, through the
+# 2.16 um gap beside it, where the router ran into the merge's obstruction for 13 rounds (9 markers on the
+# base built from commit ffd4710).
+set report $build/reports/route_repair_drc.rpt
+if {[info exists ::env(AGGREGATOR_REVISION)]} {
+    set report $build/reports/eco_repair_drc.rpt
+}
+set channel [open $report]
+set left {}
+foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set left $name 1
+}
+close $channel
+foreach name [dict keys $left] {
+    dict set touched $name 1
+    if {[lsearch -exact $changed_nets $name] < 0} {
+        lappend changed_nets $name
+    }
+}
+puts "drive: [dict size $left] nets with violations left by the repair's route: [dict keys $left]"
+
 # Clear the nets of the cells whose pins an earlier attempt could not reach, and the nets around those
 # cells and the changed ones, and route the cleared nets
-set changed_nets [dict keys $touched]
 set unreached [unreached_cells $build/reports/route_drive_unreached.txt]
 foreach inst $unreached {
     foreach iterm [$inst getITerms] {
