@@ -222,3 +222,18 @@ commit 9774442 reads 0.272% against its 0.5% share with the rail blockages of
 commit 37b4f88. Its mutants reach 100% (90% of the control mutants), and the
 routed core is 50.92% full. The merge reads +10.1 ps of setup at SS, +3.2 ps
 of hold at FF, 0.396% of drop and 47.81% utilization, with 90% of mutants.
+
+The top's route repair left 9 router markers on one net, a hold buffer's
+input net that incremental FastRoute had guided round the merge's west end.
+Commit 76203ad has the drive repair route such nets afresh; the drive
+repair's detailed route then ended with no violation. The top's sign-off run
+then gave::
+
+    SIGNOFF FAIL aggregator (not signed off): 24 passed; failed: drc, slack, electrical; open: ir
+
+DRC failed only because its pending row (M4.W.3 at the register-file vias)
+no longer matched anything, so the narrowed vias of commit 0d246af hold.
+Setup missed by 63.5 ps at SS on the configuration receiver (-236.2 ps at
+global route, +13.4 ps after the route repair's sizing), hold by 0.05 ps at
+FF, and three pins exceed the slew limit. The ECO revision was being built on
+this base when the session ended; it has no sign-off run.

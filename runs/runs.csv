@@ -155,3 +155,4 @@ merge,global route (passed time),-11.8,,2.9,,,,43335,37b4f88,passed_time.rst
 normalizer,global route (servo sums each a three-operand add),-23.3,,2.9,,,,64185,006251e,passed_time.rst
 normalizer,sign-off (SIGNOFF PASS; 50.92% utilization; build/signoff/normalizer),13.1,0.0,3.0,0,0,8857,64185,ffd4710,passed_time.rst
 merge,sign-off (SIGNOFF PASS; 47.81% utilization; build/signoff/merge),10.1,0.0,3.2,0,0,6967,43336,ffd4710,passed_time.rst
+aggregator,sign-off (SIGNOFF FAIL: setup on the configuration receiver; 3 slew pins; hold -0.05 ps at FF; DRC passes; IR a tool row),-63.5,-75.3,-0.1,0,0,6098,39829,76203ad,passed_time.rst

@@ -2,19 +2,19 @@ name,figure,value
 aggregator,bench_arrival_window_end_ns,8901
 aggregator,bench_arrival_window_start_ns,4638
 aggregator,bench_merge_records_per_kcycle,1000
-aggregator,cell_area_um2,5816.31
-aggregator,core_area_um2,121616
-aggregator,die_area_um2,122427
+aggregator,cell_area_um2,6098.26
+aggregator,core_area_um2,126310
+aggregator,die_area_um2,127130
 aggregator,excepted_endpoints,10368
 aggregator,exceptions,8
-aggregator,hold_slack_ns,0.0022
+aggregator,hold_slack_ns,-5.2e-05
 aggregator,max_delays_ns,11.0667
 aggregator,period_ns,1.06667
-aggregator,power_mw,287.634
-aggregator,setup_slack_ns,0.033136
-aggregator,synth_cells,29556
-aggregator,timed_endpoints,42290
-aggregator,wire_length_um,391531
+aggregator,power_mw,289.964
+aggregator,setup_slack_ns,-0.063475
+aggregator,synth_cells,31005
+aggregator,timed_endpoints,43634
+aggregator,wire_length_um,450236
 aggregator_eco,bench_arrival_window_end_ns,8901
 aggregator_eco,bench_arrival_window_start_ns,4638
 aggregator_eco,bench_merge_records_per_kcycle,1000

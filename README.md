@@ -49,16 +49,15 @@ level, are built by `make views` and the final targets.
 `make -j3 signoff` ran from an empty build folder on commit ffd4710, whose
 RTL, constraints and flow are those of commit 006251e (`runs/passed_time.rst`,
 "Full build on commit ffd4710"). It gave `SIGNOFF PASS normalizer` and
-`SIGNOFF PASS merge` (26 checks each). The top's route repair left 9 router
-markers on one net, which commit 76203ad routes afresh in the next stage; the
-top was in that stage at this landing. Every open item stands in
+`SIGNOFF PASS merge` (26 checks each). The top, continued on commit 76203ad, routed with no violation and failed
+sign-off on setup, hold and slew (`runs/passed_time.rst`). Every open item stands in
 `signoff/pending`.
 
 | Level | Sign-off | Open |
 |---|---|---|
 | `normalizer` | `SIGNOFF PASS` (26 checks), full build on ffd4710 | none |
 | `merge` | `SIGNOFF PASS` (26 checks), full build on ffd4710 | none |
-| `aggregator` | being built on the partitions above; on the RTL before the mends (ebad3f4) every check passed but `drc` and `ir` | `ir` (a `tool:` row) and every check until its run |
+| `aggregator` | `SIGNOFF FAIL` on commit 76203ad: 24 checks pass, DRC, LVS and routing among them | `slack` (-63.5 ps setup at SS, -0.05 ps hold at FF), `electrical` (3 slew pins), `ir` (a `tool:` row) |
 | `aggregator_eco` | not yet built on the current base | every check until its run |
 
 The partitions' figures come from the full build on commit ffd4710
