@@ -152,7 +152,7 @@ AGGREGATOR_BACKEND := flow/aggregator/backend.tcl flow/aggregator/route_clocks.t
 	$(if $(NORMALIZER_LATENCY),,$(NORMALIZER_VIEWS)/normalizer_latency.txt) $(if $(MERGE_LATENCY),,$(MERGE_VIEWS)/merge_latency.txt)
 AGGREGATOR_LATENCY_ENV := $(if $(NORMALIZER_LATENCY),NORMALIZER_LATENCY=$(NORMALIZER_LATENCY)) \
 	$(if $(MERGE_LATENCY),MERGE_LATENCY=$(MERGE_LATENCY))
-AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=5_3_fill FINAL_FROM=5_5_drive
+AGGREGATOR_SHARED_ENV := LEVEL=aggregator NUM_CORES=$(AGGREGATOR_THREADS) EXTRACT_FROM=5_3_fill FINAL_FROM=5_6_fix
 
 # One back-end stage: name, script, stamp of the stage before, file it reads, file it writes, any script
 # that it sources beyond the shared ones, and any setting of its own. After fill, the routed wires are
@@ -210,7 +210,21 @@ $(AGGREGATOR_BUILD)/5_5_drive.odb: $(AGGREGATOR_BUILD)/route_drive.stamp $(AGGRE
 	@mkdir -p $(AGGREGATOR_BUILD)/logs $(AGGREGATOR_BUILD)/reports
 	$(call route_attempts,$(AGGREGATOR_LATENCY_ENV) $(AGGREGATOR_SHARED_ENV) openroad -no_init -no_splash -exit \
 		-threads $(AGGREGATOR_THREADS) flow/aggregator/route_drive.tcl,$(AGGREGATOR_BUILD)/logs/route_drive.log,$(AGGREGATOR_BUILD)/reports/route_drive_unreached.txt)
-$(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,route_drive,5_5_drive.odb,6_final.odb))
+
+# Extract the drive repair's route, and repair what its reroute left over the limits, routing only the nets
+# that this last repair changes
+$(eval $(call aggregator_backend_stage,extract_drive,flow/common/extract.tcl,route_drive,5_5_drive.odb,5_5_drive.spef,,EXTRACT_FROM=5_5_drive))
+
+$(AGGREGATOR_BUILD)/route_fix.stamp: $(AGGREGATOR_BUILD)/extract_drive.stamp $(AGGREGATOR_MISSING_VIEWS) FORCE
+	$(call aggregator_stamp,flow/aggregator/route_fix.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl \
+		$(AGGREGATOR_BACKEND) $(AGGREGATOR_BUILD)/extract_drive.stamp,$(AGGREGATOR_LATENCY_ENV))
+
+$(AGGREGATOR_BUILD)/5_6_fix.odb: $(AGGREGATOR_BUILD)/route_fix.stamp $(AGGREGATOR_BUILD)/5_5_drive.spef
+	@echo "aggregator: route_fix"
+	@mkdir -p $(AGGREGATOR_BUILD)/logs $(AGGREGATOR_BUILD)/reports
+	$(call route_attempts,$(AGGREGATOR_LATENCY_ENV) $(AGGREGATOR_SHARED_ENV) openroad -no_init -no_splash -exit \
+		-threads $(AGGREGATOR_THREADS) flow/aggregator/route_fix.tcl,$(AGGREGATOR_BUILD)/logs/route_fix.log,$(AGGREGATOR_BUILD)/reports/route_fix_unreached.txt)
+$(eval $(call aggregator_backend_stage,final,flow/common/final.tcl,route_fix,5_6_fix.odb,6_final.odb))
 
 $(AGGREGATOR_BUILD)/6_final.def $(AGGREGATOR_BUILD)/6_final.v $(AGGREGATOR_BUILD)/6_final.spef: $(AGGREGATOR_BUILD)/6_final.odb
 

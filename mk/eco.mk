@@ -74,13 +74,30 @@ $(ECO_BUILD)/5_5_drive.odb: $(ECO_BUILD)/route_drive.stamp $(ECO_BUILD)/5_4_eco.
 	$(call route_attempts,$(ECO_ENV) AGGREGATOR_REVISION=eco openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
 		flow/aggregator/route_drive.tcl,$(ECO_BUILD)/logs/route_drive.log,$(ECO_BUILD)/reports/route_drive_unreached.txt)
 
-# Final database, netlist and parasitics, from the shared script
-$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/route_drive.stamp FORCE
-	$(call eco_stamp,flow/common/final.tcl flow/common/setup.tcl $(ECO_BUILD)/route_drive.stamp)
+# Extract the drive repair's route, and repair what its reroute left, as the base does
+$(ECO_BUILD)/extract_drive.stamp: $(ECO_BUILD)/route_drive.stamp FORCE
+	$(call eco_stamp,flow/common/extract.tcl flow/common/setup.tcl $(ECO_BUILD)/route_drive.stamp)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/5_5_drive.odb
+$(ECO_BUILD)/5_5_drive.spef: $(ECO_BUILD)/extract_drive.stamp $(ECO_BUILD)/5_5_drive.odb
+	@echo "eco: extract the drive repair's route"
+	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) EXTRACT_FROM=5_5_drive openroad -no_init -no_splash -exit \
+		-threads $(ECO_THREADS) flow/common/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_drive.log
+
+$(ECO_BUILD)/route_fix.stamp: $(ECO_BUILD)/extract_drive.stamp FORCE
+	$(call eco_stamp,flow/aggregator/route_fix.tcl flow/aggregator/route_changed.tcl flow/aggregator/route_around.tcl $(ECO_COMMON) $(ECO_BUILD)/extract_drive.stamp)
+
+$(ECO_BUILD)/5_6_fix.odb: $(ECO_BUILD)/route_fix.stamp $(ECO_BUILD)/5_5_drive.spef
+	@echo "eco: last repair"
+	$(call route_attempts,$(ECO_ENV) AGGREGATOR_REVISION=eco openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
+		flow/aggregator/route_fix.tcl,$(ECO_BUILD)/logs/route_fix.log,$(ECO_BUILD)/reports/route_fix_unreached.txt)
+
+# Final database, netlist and parasitics, from the shared script
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/route_fix.stamp FORCE
+	$(call eco_stamp,flow/common/final.tcl flow/common/setup.tcl $(ECO_BUILD)/route_fix.stamp)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/5_6_fix.odb
 	@echo "eco: final"
-	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) FINAL_FROM=5_5_drive openroad -no_init -no_splash -exit \
+	set -o pipefail; LEVEL=aggregator_eco NUM_CORES=$(ECO_THREADS) FINAL_FROM=5_6_fix openroad -no_init -no_splash -exit \
 		-threads $(ECO_THREADS) flow/common/final.tcl 2>&1 | tee $(ECO_BUILD)/logs/final.log
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb

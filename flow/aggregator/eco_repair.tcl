@@ -146,33 +146,7 @@ set launch_margin 18.0
 set capture_margin 8.0
 set step 8.0
 set setup_floor 40.0
-proc in_partition {pin} {
-    # A top port has no cell
-    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
-        return 0
-    }
-    return [expr {[get_property $cell ref_name] in {normalizer merge}}]
-}
-set holds {}
-foreach corner {SS FF} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$target + $view_margin}] \
-                      -group_path_count 100000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
-        set name [get_full_name $pin]
-        set slack [get_property $path slack]
-        set wanted $target
-        if {[in_partition [get_property $path startpoint]]} {
-            set wanted [expr {$target + ([in_partition $pin] ? $view_margin : $launch_margin)}]
-        } elseif {[in_partition $pin]} {
-            set wanted [expr {$target + $capture_margin}]
-        }
-        if {$slack >= $wanted} continue
-        if {![dict exists $holds $name] || $slack < [lindex [dict get $holds $name] 0]} {
-            dict set holds $name [list $slack $wanted]
-        }
-    }
-}
-set endpoints [lmap {name entry} $holds {list $name {*}$entry [get_property [get_pins $name] slack_max]}]
+set endpoints [hold_endpoints $target $view_margin $launch_margin $capture_margin]
 puts "eco: [llength $endpoints] endpoints under their hold targets"
 set added {}
 set touched $rebalanced
@@ -201,11 +175,7 @@ foreach net [$block getNets] {
     }
 }
 
-# Cells that repair added or resized. A swap between threshold twins keeps the footprint and every pin.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
-    return $base
-}
+# Cells that repair added or resized
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

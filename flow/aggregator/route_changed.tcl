@@ -37,3 +37,46 @@ proc detail_route_open_nets {drc_report} {
     }
     return $violations
 }
+
+# Base name of a cell without its threshold flavour. A swap between threshold twins keeps the footprint and
+# every pin, so such cells keep their wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+    return $base
+}
+
+# Whether a pin lies on a partition. A top port has no cell.
+proc in_partition {pin} {
+    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+        return 0
+    }
+    return [expr {[get_property $cell ref_name] in {normalizer merge}}]
+}
+
+# Endpoints that miss hold, or pass it by less than their target, at either corner, each with its worst hold
+# slack, its target and its setup slack. Paths that start or end in a partition take more target, by as much
+# as the views read hold better than flat timing does there: view_margin between two partitions,
+# launch_margin from a partition to the top's registers and capture_margin from the top's registers into a
+# partition. The hold paths are read out before any setup slack, since a setup search frees them.
+proc hold_endpoints {target view_margin launch_margin capture_margin} {
+    set holds {}
+    foreach corner {SS FF} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$target + $view_margin}] \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            set wanted $target
+            if {[in_partition [get_property $path startpoint]]} {
+                set wanted [expr {$target + ([in_partition $pin] ? $view_margin : $launch_margin)}]
+            } elseif {[in_partition $pin]} {
+                set wanted [expr {$target + $capture_margin}]
+            }
+            if {$slack >= $wanted} continue
+            if {![dict exists $holds $name] || $slack < [lindex [dict get $holds $name] 0]} {
+                dict set holds $name [list $slack $wanted]
+            }
+        }
+    }
+    return [lmap {name entry} $holds {list $name {*}$entry [get_property [get_pins $name] slack_max]}]
+}

@@ -100,10 +100,6 @@ puts [format "drive: %d buffers added, setup %.1f ps at SS, hold %.1f ps at SS a
 set setup_margin 20.0
 set_dont_use {*_SL}
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
-    return $base
-}
 set resized 0
 set swapped 0
 foreach inst [$block getInsts] {

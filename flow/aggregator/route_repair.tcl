@@ -28,10 +28,9 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Endpoints that miss hold, or pass it by less than their target, at either corner, with their setup slack
-# and target. The partitions' input pins are endpoints too, through their views' checks. On paths from one
-# partition to another, the views read hold 22 to 26 ps better than flat timing does (the merge's leaf
-# inputs on the eighth pass), since both the launching view's clock-to-output arc and the capturing view's
+# Endpoints under their hold targets. The partitions' input pins are endpoints too, through their views'
+# checks. On paths from one partition to another, the views read hold 22 to 26 ps better than flat timing
+# does (the merge's leaf inputs on the eighth pass), since both the launching view's clock-to-output arc and the capturing view's
 # hold arc come from their partitions' late paths. Those paths take that much more target. Paths from the
 # top's registers into a partition read 5.1 ps worse in flat timing than through the views (sync master time
 # into u_normalizer_0, -2.9 ps flat at FF against +2.2 ps in sign-off, on the rebuild of commit ebad3f4),
@@ -41,35 +40,7 @@ set view_margin 27.0
 set capture_margin 8.0
 set step 8.0
 set setup_floor 40.0
-proc in_partition {pin} {
-    # A top port has no cell
-    if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
-        return 0
-    }
-    return [expr {[get_property $cell ref_name] in {normalizer merge}}]
-}
-# The hold paths are read out before any setup slack, since a setup search frees them.
-proc hold_endpoints {target view_margin capture_margin} {
-    set holds {}
-    foreach corner {SS FF} {
-        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max [expr {$target + $view_margin}] \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
-            set slack [get_property $path slack]
-            set wanted $target
-            if {[in_partition $pin]} {
-                set wanted [expr {$target + ([in_partition [get_property $path startpoint]] ? $view_margin : $capture_margin)}]
-            }
-            if {$slack >= $wanted} continue
-            if {![dict exists $holds $name] || $slack < [lindex [dict get $holds $name] 0]} {
-                dict set holds $name [list $slack $wanted]
-            }
-        }
-    }
-    return [lmap {name entry} $holds {list $name {*}$entry [get_property [get_pins $name] slack_max]}]
-}
-set endpoints [hold_endpoints $target $view_margin $capture_margin]
+set endpoints [hold_endpoints $target $view_margin 0.0 $capture_margin]
 puts "repair: [llength $endpoints] endpoints under their hold targets ($target ps, [expr {$target + $capture_margin}] ps into a partition, [expr {$target + $view_margin}] ps between partitions)"
 
 # Changes are routed globally from here, by FastRoute on the kept wires, as the routes of the nets that
@@ -101,7 +72,7 @@ puts "repair: after repair of the design rules, [sta::max_slew_violation_count] 
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 puts [format "repair: cells sized, setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF" \
     [sta::worst_slack -max -scene SS] [sta::worst_slack -min -scene SS] [sta::worst_slack -min -scene FF]]
-set endpoints [hold_endpoints $target $view_margin $capture_margin]
+set endpoints [hold_endpoints $target $view_margin 0.0 $capture_margin]
 
 # Put a chain of RVT buffers, about step ps each at FF, in front of each such endpoint, where its setup
 # slack allows
@@ -133,10 +104,6 @@ puts "repair: [llength $added] buffers added, $skipped endpoints left for want o
 
 # Find the cells that repair added or resized. A swap between threshold twins keeps the footprint and
 # every pin, so those cells keep their wires.
-proc footprint {master} {
-    regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
-    return $base
-}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
