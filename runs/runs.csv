@@ -156,3 +156,10 @@ normalizer,global route (servo sums each a three-operand add),-23.3,,2.9,,,,6418
 normalizer,sign-off (SIGNOFF PASS; 50.92% utilization; build/signoff/normalizer),13.1,0.0,3.0,0,0,8857,64185,ffd4710,passed_time.rst
 merge,sign-off (SIGNOFF PASS; 47.81% utilization; build/signoff/merge),10.1,0.0,3.2,0,0,6967,43336,ffd4710,passed_time.rst
 aggregator,sign-off (SIGNOFF FAIL: setup on the configuration receiver; 3 slew pins; hold -0.05 ps at FF; DRC passes; IR a tool row),-63.5,-75.3,-0.1,0,0,6098,39829,76203ad,passed_time.rst
+normalizer,sign-off (SIGNOFF PASS; 50.92% utilization; build/signoff/normalizer),13.1,0.0,3.0,0,0,8857,64185,dd42972,last_repair.rst
+merge,sign-off (SIGNOFF PASS; 47.81% utilization; build/signoff/merge),14.6,0.0,3.7,0,0,6967,43333,dd42972,last_repair.rst
+aggregator,clock tree repair,44.7,0.0,2.1,,,,39729,dd42972,last_repair.rst
+aggregator,global route (CUGR),-83.4,-227.7,-118.9,2578,,,39729,dd42972,last_repair.rst
+aggregator,detailed route,,,,0,0,,,dd42972,last_repair.rst
+aggregator,route repair on the routed wires (before sizing),-121.3,,-17.0,0,,,,dd42972,last_repair.rst
+aggregator,route repair after sizing (before hold buffers),23.7,,-17.0,,,,,dd42972,last_repair.rst

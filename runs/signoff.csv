@@ -34,19 +34,19 @@ aggregator_eco,wire_length_um,467562
 merge,bench_arrival_window_end_ns,8901
 merge,bench_arrival_window_start_ns,4638
 merge,bench_merge_records_per_kcycle,1000
-merge,cell_area_um2,6966.92
+merge,cell_area_um2,6966.7
 merge,core_area_um2,14652.1
 merge,die_area_um2,14951.4
 merge,excepted_endpoints,8
 merge,exceptions,4
-merge,hold_slack_ns,0.003194
+merge,hold_slack_ns,0.00369
 merge,max_delays_ns,3.32
 merge,period_ns,1.06667
-merge,power_mw,10.4965
-merge,setup_slack_ns,0.01011
+merge,power_mw,10.4945
+merge,setup_slack_ns,0.01463
 merge,synth_cells,39387
 merge,timed_endpoints,43984
-merge,wire_length_um,253268
+merge,wire_length_um,253365
 normalizer,bench_arrival_window_end_ns,8901
 normalizer,bench_arrival_window_start_ns,4638
 normalizer,bench_merge_records_per_kcycle,1000
