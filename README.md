@@ -26,7 +26,7 @@ was still in its route repair at this landing.
 |---|---|---|
 | `normalizer` | `SIGNOFF PASS` (26 checks), build on dd42972 | none |
 | `merge` | `SIGNOFF PASS` (26 checks), build on dd42972 | none |
-| `aggregator` | `SIGNOFF FAIL` on commit 76203ad (24 checks pass, DRC, LVS and routing among them), RTL as now | `slack`, `electrical`, `ir` (a `tool:` row); the build on dd42972, with the last repair stage, has no sign-off run yet |
+| `aggregator` | `SIGNOFF FAIL` on commit 76203ad (24 checks pass, LVS and routing among them; `drc`, `slack` and `electrical` fail, `drc` only because its pending row then matched no marker), RTL as now | `slack`, `electrical`, `ir` (a `tool:` row); the build on dd42972, with the last repair stage, has no sign-off run yet |
 | `aggregator_eco` | `SIGNOFF OPEN` on the tenth pass (flow of commit 5e1d884), RTL before the current one | every check, until a build on the current base |
 
 | Target | Specification | Measured | Build |
@@ -37,7 +37,7 @@ was still in its route repair at this landing.
 | Merge setup / hold | no negative slack | +14.6 ps at SS / +3.7 ps at FF | dd42972 |
 | Top setup / hold, base | no negative slack | -63.5 ps at SS / -0.05 ps at FF | 76203ad |
 | Top setup / hold, ECO | no negative slack at its own budgets | +25.5 ps at SS / +2.5 ps at FF | tenth pass, RTL before the current one |
-| Routing, DRC and LVS | no violation; clean | normalizer and merge clean (dd42972); top clean (76203ad) | `signoff` |
+| Routing, DRC and LVS | no violation; clean | normalizer and merge clean (dd42972); top: routing and LVS clean, DRC found no marker but the check failed on a pending row that matched nothing (76203ad) | `signoff` |
 | Slew and capacitance | 0.32 ns and the cells' limits | normalizer and merge: no pin over (dd42972); top: 3 pins over the slew limit, worst 0.363 ns (76203ad) | `signoff` |
 | Clock insertion | at most 595 ps | 546.4 ps flat at SS | ebad3f4, `make clock-skew` |
 | Skew across partitions | at most 100 ps | 85.7 ps flat at SS | ebad3f4, `make clock-skew` |
