@@ -1,5 +1,7 @@
 include = "signoff/merge.limits.toml"
 design = "designs/merge.json"
+# The timing audit of the func mode at SS ran past its 60-minute time-out on this machine (a single thread)
+patience = 3
 
 [files]
 synth = "build/merge/synth.v"
