@@ -60,3 +60,48 @@ The top's stages gave these figures:
      - +23.7
      - -17.0 at FF
      - 952 hold buffers follow
+
+Second full build, commit 717a258
+---------------------------------
+
+The machine was replaced again and its build folder was empty, so the build
+started afresh on commit 717a258, whose flow, RTL and constraints are those
+of commit dd42972 (``make -j3 final-aggregator views-aggregator
+signoff-normalizer signoff-merge``, 8 threads a stage, from 15:21 UTC). The
+stage times on this machine were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span
+     - Time
+   * - both partitions, synthesis to global route, side by side
+     - 15:21 to 15:57
+   * - both partitions' detailed routes, side by side
+     - 15:46 to 17:54
+   * - both partitions to their final databases and GDS
+     - 17:45 to 18:02
+   * - top, floorplan to global route
+     - 18:02 to 18:33
+   * - top, detailed route
+     - from 18:33; still running at 20:10, in its third round
+
+The partitions and the top up to global route gave the same figures as the
+build on commit dd42972: the normalizer 64,185 cells, setup +13.1 ps at SS,
+hold +3.0 ps at FF, 50.92% utilization; the top 39,729 cells after the clock
+tree repair (setup +44.7 ps, hold +2.1 ps) and setup -83.4 ps, TNS -227.7 ps
+and hold -118.9 ps on its global routes, with 2,578 units of overflow.
+
+The normalizer's sign-off passed again::
+
+    SIGNOFF PASS normalizer: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The merge's first run failed, with no finding against the design: its
+functional-mode timing audit at SS, which runs on one thread, had not
+finished after the 60-minute time-out, so four checks had no result::
+
+    SIGNOFF FAIL merge (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+A second run was stopped after 48 minutes with the same audit still going.
+Commit 0faed7d gives the merge's sign-off a patience of 3, as the top's has,
+and a third run started at 20:08.
