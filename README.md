@@ -19,14 +19,22 @@ ebad3f4, an earlier RTL, until a build of the current design replaces them.
 
 **Not signed off.** Every figure below names the build that gave it. The
 full build on commit dd42972 (`make -j3 signoff` from an empty build folder,
-`runs/last_repair.rst`) gave `SIGNOFF PASS` for both partitions, and its top
-was still in its route repair at this landing.
+`runs/last_repair.rst`) gave `SIGNOFF PASS` for both partitions; its top was
+in its route repair when the machine was replaced. A second full build from an
+empty folder, on commit 717a258 (the same flow, RTL and constraints), gave the
+same partitions and the same top up to global route; at this landing its top
+is in detailed route, so the last repair stage of commit dd42972 has still
+never run on a top, and the merge's sign-off is running again after its first
+run timed out in a timing audit. A full build from an empty folder takes
+longer than a working session on this machine: the partitions, side by side,
+took 2 h 40 min to their final databases, and the top's detailed route alone
+more than 1 h 40 min.
 
 | Level | Last sign-off run | Open |
 |---|---|---|
 | `normalizer` | `SIGNOFF PASS` (26 checks), build on dd42972 | none |
-| `merge` | `SIGNOFF PASS` (26 checks), build on dd42972 | none |
-| `aggregator` | `SIGNOFF FAIL` on commit 76203ad (24 checks pass, LVS and routing among them; `drc`, `slack` and `electrical` fail, `drc` only because its pending row then matched no marker), RTL as now | `slack`, `electrical`, `ir` (a `tool:` row); the build on dd42972, with the last repair stage, has no sign-off run yet |
+| `merge` | `SIGNOFF PASS` (26 checks), build on dd42972; on the second build (717a258) the first run failed `clocks`, `sdc`, `constrained` and `exceptions` with no result, since its timing audit passed the 60-minute time-out, and a run with a patience of 3 (commit 0faed7d) is under way | none found against the design |
+| `aggregator` | `SIGNOFF FAIL` on commit 76203ad (24 checks pass, LVS and routing among them; `drc`, `slack` and `electrical` fail, `drc` only because its pending row then matched no marker), RTL as now | `slack`, `electrical`, `ir` (a `tool:` row); neither full build on the flow of dd42972, with its last repair stage, has brought the top to sign-off |
 | `aggregator_eco` | `SIGNOFF OPEN` on the tenth pass (flow of commit 5e1d884), RTL before the current one | every check, until a build on the current base |
 
 | Target | Specification | Measured | Build |
@@ -68,7 +76,7 @@ Open, each in `signoff/pending`:
 
 - The top on the current design: its last sign-off run (commit 76203ad)
   failed on setup, hold and slew, which the last repair stage of commit
-  dd42972 addresses; that build has not reached sign-off.
+  dd42972 addresses; no build on that commit's flow has reached the stage.
 - The ECO revision on the current base: not built.
 - The top's LEF abstract, Liberty models and SPEF, base and ECO, from a final
   database of the current design (`make views-aggregator`,
