@@ -83,8 +83,12 @@ stage times on this machine were:
      - 17:45 to 18:02
    * - top, floorplan to global route
      - 18:02 to 18:33
-   * - top, detailed route
-     - from 18:33; still running at 20:10, in its third round
+   * - top, detailed route (0 violations)
+     - 18:33 to 21:02, 2 h 22 min in the router
+   * - top, fill and extraction
+     - 21:02 to 21:04
+   * - top, route repair
+     - from 21:04; running at this writing
 
 The partitions and the top up to global route gave the same figures as the
 build on commit dd42972: the normalizer 64,185 cells, setup +13.1 ps at SS,
@@ -105,3 +109,7 @@ finished after the 60-minute time-out, so four checks had no result::
 A second run was stopped after 48 minutes with the same audit still going.
 Commit 0faed7d gives the merge's sign-off a patience of 3, as the top's has,
 and a third run started at 20:08.
+
+The test command (``.ci/run``) ran on commit 06df557 from a fresh clone, with
+an empty HOME and five cores, beside the build: 14 steps passed and none
+failed.

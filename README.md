@@ -23,12 +23,12 @@ full build on commit dd42972 (`make -j3 signoff` from an empty build folder,
 in its route repair when the machine was replaced. A second full build from an
 empty folder, on commit 717a258 (the same flow, RTL and constraints), gave the
 same partitions and the same top up to global route; at this landing its top
-is in detailed route, so the last repair stage of commit dd42972 has still
+has routed with no violation and is in its route repair, so the last repair stage of commit dd42972 has still
 never run on a top, and the merge's sign-off is running again after its first
 run timed out in a timing audit. A full build from an empty folder takes
 longer than a working session on this machine: the partitions, side by side,
 took 2 h 40 min to their final databases, and the top's detailed route alone
-more than 1 h 40 min.
+2 h 22 min.
 
 | Level | Last sign-off run | Open |
 |---|---|---|
