@@ -107,8 +107,12 @@ finished after the 60-minute time-out, so four checks had no result::
     SIGNOFF FAIL merge (not signed off): 22 passed; failed: clocks, sdc, constrained, exceptions; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
 A second run was stopped after 48 minutes with the same audit still going.
-Commit 0faed7d gives the merge's sign-off a patience of 3, as the top's has,
-and a third run started at 20:08.
+Commit 0faed7d gives the merge's sign-off a patience of 3, as the top's has.
+The third run, from 20:08, passed; the audit took 4,655 s, and every figure
+equals that of the build on commit dd42972 (setup +14.6 ps at SS, hold
++3.7 ps at FF, 47.81% utilization, 43,333 cells, 10.49 mW)::
+
+    SIGNOFF PASS merge: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
 The test command (``.ci/run``) ran on commit 06df557 from a fresh clone, with
 an empty HOME and five cores, beside the build: 14 steps passed and none

@@ -62,4 +62,4 @@ normalizer,power_mw,67.808
 normalizer,setup_slack_ns,0.013084
 normalizer,synth_cells,59831
 normalizer,timed_endpoints,36598
-normalizer,wire_length_um,406947
+normalizer,wire_length_um,406948

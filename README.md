@@ -24,16 +24,15 @@ in its route repair when the machine was replaced. A second full build from an
 empty folder, on commit 717a258 (the same flow, RTL and constraints), gave the
 same partitions and the same top up to global route; at this landing its top
 has routed with no violation and is in its route repair, so the last repair stage of commit dd42972 has still
-never run on a top, and the merge's sign-off is running again after its first
-run timed out in a timing audit. A full build from an empty folder takes
+never run on a top. Both partitions passed sign-off again on that build. A full build from an empty folder takes
 longer than a working session on this machine: the partitions, side by side,
 took 2 h 40 min to their final databases, and the top's detailed route alone
 2 h 22 min.
 
 | Level | Last sign-off run | Open |
 |---|---|---|
-| `normalizer` | `SIGNOFF PASS` (26 checks), build on dd42972 | none |
-| `merge` | `SIGNOFF PASS` (26 checks), build on dd42972; on the second build (717a258) the first run failed `clocks`, `sdc`, `constrained` and `exceptions` with no result, since its timing audit passed the 60-minute time-out, and a run with a patience of 3 (commit 0faed7d) is under way | none found against the design |
+| `normalizer` | `SIGNOFF PASS` (26 checks), builds on dd42972 and 717a258 | none |
+| `merge` | `SIGNOFF PASS` (26 checks), builds on dd42972 and 717a258 (on the second, after its first run's timing audit passed the 60-minute time-out; patience 3 from commit 0faed7d) | none |
 | `aggregator` | `SIGNOFF FAIL` on commit 76203ad (24 checks pass, LVS and routing among them; `drc`, `slack` and `electrical` fail, `drc` only because its pending row then matched no marker), RTL as now | `slack`, `electrical`, `ir` (a `tool:` row); neither full build on the flow of dd42972, with its last repair stage, has brought the top to sign-off |
 | `aggregator_eco` | `SIGNOFF OPEN` on the tenth pass (flow of commit 5e1d884), RTL before the current one | every check, until a build on the current base |
 
