@@ -20,14 +20,14 @@ ebad3f4, an earlier RTL, until a build of the current design replaces them.
 **Not signed off.** Every figure below names the build that gave it. The
 full build on commit dd42972 (`make -j3 signoff` from an empty build folder,
 `runs/last_repair.rst`) gave `SIGNOFF PASS` for both partitions; its top was
-in its route repair when the machine was replaced. A second full build from an
-empty folder, on commit 717a258 (the same flow, RTL and constraints), gave the
-same partitions and the same top up to global route; at this landing its top
-has routed with no violation and is in its route repair, so the last repair stage of commit dd42972 has still
-never run on a top. Both partitions passed sign-off again on that build. A full build from an empty folder takes
-longer than a working session on this machine: the partitions, side by side,
-took 2 h 40 min to their final databases, and the top's detailed route alone
-2 h 22 min.
+in its route repair when the machine was replaced. A second full build from
+an empty folder, on commit 717a258 (the same flow, RTL and constraints), gave
+both partitions `SIGNOFF PASS` again and the same top up to global route. At
+this landing its top has routed with no violation and is in its route
+repair, so the last repair stage of commit dd42972 has still never run on a
+top. A full build from an empty folder takes longer than a working session
+on this machine: the partitions, side by side, took 2 h 40 min to their
+final databases, and the top's detailed route alone 2 h 22 min.
 
 | Level | Last sign-off run | Open |
 |---|---|---|
