@@ -87,8 +87,11 @@ stage times on this machine were:
      - 18:33 to 21:02, 2 h 22 min in the router
    * - top, fill and extraction
      - 21:02 to 21:04
-   * - top, route repair
-     - from 21:04; running at this writing
+   * - top, route repair, first attempt
+     - 21:04 to about 21:45; stopped in its detailed route with DRT-1231 on
+       ``u_snapshot_capture.snapshot_counters[795]`` SE, as on dd42972
+   * - top, route repair, second attempt
+     - from about 21:45; routing 2,274 nets among the kept wires at 22:15
 
 The partitions and the top up to global route gave the same figures as the
 build on commit dd42972: the normalizer 64,185 cells, setup +13.1 ps at SS,
@@ -113,6 +116,11 @@ equals that of the build on commit dd42972 (setup +14.6 ps at SS, hold
 +3.7 ps at FF, 47.81% utilization, 43,333 cells, 10.49 mW)::
 
     SIGNOFF PASS merge: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The route repair read the same figures as on dd42972: setup -121.3 ps at SS
+and hold -17.0 ps at FF on the routed wires, 57 slew pins after
+repair_design, +23.7 ps of setup at SS after sizing, and 951 hold buffers
+for 712 endpoints under their targets (968 cells added or resized).
 
 The test command (``.ci/run``) ran on commit 06df557 from a fresh clone, with
 an empty HOME and five cores, beside the build: 14 steps passed and none
