@@ -88,10 +88,10 @@ stage times on this machine were:
    * - top, fill and extraction
      - 21:02 to 21:04
    * - top, route repair, first attempt
-     - 21:04 to about 21:45; stopped in its detailed route with DRT-1231 on
+     - 21:04 to 21:38; stopped in its detailed route with DRT-1231 on
        ``u_snapshot_capture.snapshot_counters[795]`` SE, as on dd42972
    * - top, route repair, second attempt
-     - from about 21:45; routing 2,274 nets among the kept wires at 22:15
+     - from 21:38; routing 2,274 nets among the kept wires at 22:15
 
 The partitions and the top up to global route gave the same figures as the
 build on commit dd42972: the normalizer 64,185 cells, setup +13.1 ps at SS,
