@@ -91,7 +91,8 @@ stage times on this machine were:
      - 21:04 to 21:38; stopped in its detailed route with DRT-1231 on
        ``u_snapshot_capture.snapshot_counters[795]`` SE, as on dd42972
    * - top, route repair, second attempt
-     - from 21:38; routing 2,274 nets among the kept wires at 22:15
+     - from 21:38; routing 2,274 nets among the kept wires, 7,302 markers after the
+       router's first round (22:38), its second round running at 22:40
 
 The partitions and the top up to global route gave the same figures as the
 build on commit dd42972: the normalizer 64,185 cells, setup +13.1 ps at SS,
